@@ -72,12 +72,12 @@ Findings on the plan
      - The 96-bit popcount right after a macro read needs about 800 ps
        where 600 ps are left.
      - high
-     - Partial counts in cycle 4, prefix sums in cycle 5, first beat in
-       cycle 11.
+     - Partial counts in cycle 4, prefix sums in cycle 5, data reads
+       registered in cycle 6 and issued in cycle 7, first beat in cycle 12.
      - SS timing of the mask word to offset register paths after placement,
        ``test=latency`` (window at pixel 3 of a dense row,
        ``first_beat_cycles``)
-     - bench passes (11 cycles); SS timing open, see runs/
+     - bench passes (12 cycles); SS timing, see runs/
    * - DR7
      - With ``hd_ready`` only into a flop, the output register cannot tell
        whether this cycle's beat was taken. The HREADYOUT flop cannot see a
@@ -176,4 +176,4 @@ Cases found later
        in cycle 1, the mask address is registered in cycle 2.
      - ``test=latency`` (``first_beat_cycles``), SS timing of the lookup
        paths after placement
-     - bench passes (11 cycles); SS timing open, see runs/
+     - bench passes (12 cycles); SS timing, see runs/

@@ -136,7 +136,7 @@ needs no tile.
 A window waits for every tile that it covers inside the map to be closed
 with a matching layer and coordinates. Its beats can start before the later
 tiles close, but no beat is returned out of order. A window on a closed tile,
-with no competing access, returns its first beat 11 cycles after the request
+with no competing access, returns its first beat 12 cycles after the request
 handshake (the limit is 12).
 
 Releases

@@ -216,7 +216,8 @@ Each window slot works ahead of the output. For every tile that the window
 covers it reads the header and the chain word, and for every tile row it
 needs it reads the row's mask word, forms the four pixel offsets and queues
 one descriptor for each pixel to return. The data pipeline takes descriptors
-of the oldest window in order, one a cycle. It reads the (up to three) words
+of the oldest window in order, one a cycle, and registers the bank and row of
+each beat's reads before it issues them. It reads the (up to three) words
 that hold the pixel, selects them from the banks, rotates the bytes into
 place, expands them by the mask and registers ``hd_data``.
 
@@ -248,20 +249,25 @@ arbiter's mux, with no register between the mux and the pins.
    * - 5
      - prefix sums, pixel offsets and the three word addresses
    * - 6
-     - data word reads issued
+     - descriptor taken from the queue, bank and row of its reads registered
    * - 7
-     - bank select
+     - data word reads issued
    * - 8
+     - bank select
+   * - 9
      - byte rotation
-   * - 9, 10
+   * - 10, 11
      - expansion network
-   * - 11
+   * - 12
      - ``hd_valid`` high
 
-The first beat is sampled at the clock edge ending cycle 11, so
-``first_beat_cycles`` is 11 against the limit of 12. The popcount of 96 mask
-bits does not fit in the cycle after a macro read (about 250 ps of access at
-the slow corner), so it is split over cycles 4 and 5.
+The first beat is sampled at the clock edge ending cycle 12, so
+``first_beat_cycles`` is 12, which meets the limit of 12 with no cycle to
+spare. The popcount of 96 mask bits does not fit in the cycle after a macro
+read (about 250 ps of access at the slow corner), so it is split over cycles
+4 and 5. The data reads are registered in cycle 6 because the bank arbiter
+and the wires to the macro row leave no room for the descriptor select in
+the cycle of the read.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -433,7 +439,7 @@ Main sizes and margins
      - 95 at b = 3, 175 at b = 4
    * - first-beat latency
      - latency table
-     - 11 cycles (limit 12)
+     - 12 cycles (limit 12)
    * - macro access at SS
      - 218 ps typical view, 10% derate for typical-only views
      - about 250 ps budget

@@ -127,10 +127,12 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        a random power-up state, then each alone in mid-traffic, with a tile,
        a window, a release and an AHB access offered in the first cycle after
        each. Configuration and tiles are cleared by ``rst_n`` and kept by
-       ``ahb_hresetn``, whose first-cycle write must be taken. Then each reset
-       alone in each ``hclk`` cycle of a bridge write and of a bridge read,
-       after odd and even access counts, with a replayed write or clear made
-       visible.
+       ``ahb_hresetn``, whose first-cycle write must be taken. A main reset
+       with ``test_mode`` high must bring every ready output up one or two
+       ``clk`` edges sooner than the functional reset before it. Then each
+       reset alone in each ``hclk`` cycle of a bridge write and of a bridge
+       read, after odd and even access counts, with a replayed write or clear
+       made visible.
      - DR4, DR5, DR9
    * - ``test=ahb``
      - Every register at its address and its reset value, reserved bits,
@@ -150,7 +152,10 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
      - Windows on a tile being written, slot reuse between rows 3 and 19 at
        b = 3, a tile whose last word is an all-zero row's mask word in bank 3
        while windows read bank 3 in every beat, and layers 0, 1 and 2 with
-       equal coordinates and interleaved windows. Then the slot sweep: at
+       equal coordinates and interleaved windows. Rows of nine words, whose
+       mask word and ninth word reach one bank in the same cycle, are placed
+       so that this happens in each of the eight banks, once alone and once
+       while windows on dense tiles read the banks. Then the slot sweep: at
        b = 2, 3 and 4, for layers 0 and 1, every one of the 256 slots holds a
        tile while a zero-reader tile for the same slot must wait at the
        writer, takes the next tile at once after that tile's close, and is
@@ -193,12 +198,18 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
      - The cases of the interface's table of requests that meet: a window on
        a slot held by another tile, a window and a release in one cycle,
        three releases back to back and a first beat on a busy slot. A release
-       taken while a window that ends short of its tile waits in the port
+       taken while a window that does not cover its tile waits in the port
        register, with the window slots full of windows that wait for that
-       release, at four window widths. Then the model cases MC1 to MC8.
+       release: four windows that end short of the tile's column, and two in
+       its column four and eight tile rows below it. Then the model cases MC1
+       to MC8. Last, the oldest window waits for a tile B whose slot an
+       earlier window's tile holds, and the releases of the window's tiles
+       above B are taken ahead of the release that frees B's slot, so they
+       must take effect once the window has read those tiles. The window
+       covers one tile, three tiles and two tile rows above B.
      - MC1 to MC8, DR1, DR2, DR3, DR8
 
-The runs take about 7 s together on RTL, of which the slot sweep in
+The runs take about 6 s together on RTL, of which the slot sweep in
 ``test=writing`` takes 2 s.
 
 Model cases
@@ -231,6 +242,10 @@ case puts in a later cycle waits for the handshake before it.
 Results
 -------
 
+The results below are for the RTL of the commit that carries this page,
+from ``make runs`` and from ``signoff run signoff/tile_cache.toml --only
+lock,design,bench,mutants,coverage``.
+
 .. list-table::
    :header-rows: 1
 
@@ -239,13 +254,14 @@ Results
      - figures
    * - ``test=workload``
      - pass
-     - ``in_rate_pct`` 100.00, ``out_rate_pct`` 99.70 (limits 98)
+     - ``in_rate_pct`` 100.00, ``out_rate_pct`` 99.80 (limits 98)
    * - ``test=latency``
      - pass
-     - ``first_beat_cycles`` 11 (limit 12)
+     - ``first_beat_cycles`` 12 (limit 12)
    * - ``test=resets +verilator+rand+reset+2``
      - pass
-     - 80 bridge resets over 10 ``hclk`` cycles of an access
+     - 80 bridge resets over 10 ``hclk`` cycles of an access, ready outputs
+       high 4 ``clk`` edges after ``rst_n`` and 3 with ``test_mode``
    * - ``test=ahb``
      - pass
      -
@@ -274,9 +290,23 @@ Results
      - pass
      -
 
-Every run also passed from a random start state
+Every other run also passed from a random start state
 (``+verilator+rand+reset+2``), with ``clk`` at 1.7 ns, and ``test=random``
 with seeds 3 to 12.
+
+Fault found by the bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last case of ``test=ordering`` found a fault in the reworked halo
+engine. The window at pixel (12, 3), 1 x 8 pixels, reads tile (3, 0) with
+its first beat and then waits for tile (3, 2), which waits at the writer for
+the slot of tile (3, 18). ``done_tiles`` marks the tiles that the oldest
+window has read and is cleared by ``retiring``, one cycle after the previous
+window's last read. When the new oldest window finished a tile in that same
+cycle, the clear won over ``tile_done`` and the bit was lost, so the release
+of (3, 0) was held, the release of (3, 18) queued behind it was never taken
+and the run stopped at its wait limit. ``done_tiles`` now loads the new bit
+when both happen in one cycle, and the run passes.
 
 Checks seen to fail
 -------------------
@@ -315,20 +345,107 @@ Each check was run once against a corrupted expectation, selected by
      - a release of a tile being written with no window
      - bench sequence outside the reading rules
 
+The cases added for coverage and mutants were each seen to fail once against
+a copy of the RTL under build/ with one fault put in, which is not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fault in the copy
+     - first failure printed
+   * - ``test=resets``
+     - reset synchronizer bypass removed
+     - ready outputs high 4 edges after ``rst_n``, 4 without ``test_mode``
+   * - ``test=writing``
+     - room check for a mask word and a ninth word in one bank stuck at 0,
+       in each of banks 4 to 7 in turn
+     - nine-word rows in every bank did not complete
+   * - ``test=ordering``
+     - band check of the window in the port register inverted
+     - release behind a window in the port register did not complete
+   * - ``test=ordering``
+     - ``done_tiles`` corrected and ``request_tile_end`` stuck at 0
+     - release of a tile that the oldest window has read did not complete
+
+Coverage
+--------
+
+``signoff run signoff/tile_cache.toml --only coverage`` merges the twelve
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - lines
+     - branches
+   * - as in commit da2f075
+     - 100% (1,177 of 1,177)
+     - 99.8% (484 of 485)
+   * - with the ``test_mode`` reset, nine-word rows and port windows
+     - 100% (1,205 of 1,205)
+     - 100% (516 of 516)
+
+The one branch missed before was the ``test_mode`` arm of the reset
+synchronizer. There are no exclusions. Merged figures hide a generate loop
+that a run reaches for some indices only, which is how the bank 4 to 7 case
+below went unseen.
+
 Mutants
 -------
 
-``signoff run --only mutants`` passes. The slot sweep in ``test=writing``
-and the low-slot deadlock in ``test=exhaustion`` were added for survivors of
-an earlier draw that touched slots the bench never used. Three survivors
-remain, and we see no port behaviour that tells them apart:
+``signoff run signoff/tile_cache.toml --only mutants`` draws its mutants
+from the RTL as it stands, so the RTL of each row below is its own.
 
-- ``bridge_target.v`` command gate enable inverted. The held address and
-  write data are stable for at least one clk edge before they are captured,
-  so an early capture gives the same values. It differs only when
-  ``ahb_hresetn`` clears the hclk half in the one cycle between the
-  synchronized toggle and its capture, where the interface allows the write
-  to be applied whole or not at all.
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules
+     - control logic
+     - survivors
+   * - as in commit da2f075
+     - 28 of 30 (2 proved equivalent)
+     - 17 of 20
+     - 5
+   * - with the ``test_mode`` reset, nine-word rows and port windows
+     - 29 of 30 (2 proved equivalent)
+     - 18 of 20
+     - 3
+   * - the same bench and the RTL of this commit
+     - 29 of 30 (2 proved equivalent)
+     - 18 of 20
+     - 3
+
+The slot sweep in ``test=writing`` and the low-slot deadlock in
+``test=exhaustion`` were added for survivors of an earlier draw that touched
+slots the bench never used. The rework of the write staging and the halo
+engine brought three more, which the bench now catches:
+
+- ``line_staging.v`` room check for a mask word and a ninth word in one bank
+  stuck at 0. Dense tiles put their nine-word rows in banks 0 to 3 only, so a
+  fault in banks 4 to 7 left every run passing. The nine-word rows in
+  ``test=writing`` reach every bank, and the writer hangs.
+- ``halo_engine.v`` band check of the window in the port register inverted.
+  The port windows of ``test=ordering`` lay in the released tile's band row,
+  where the check gives the same answer either way. With the port window
+  four or eight tile rows below the tile, the fault holds the release behind
+  it and the run deadlocks.
+- ``descriptor_queue.v`` ``request_tile_end`` stuck at 0. No release used to
+  depend on the oldest window's reads of a tile before the window retired.
+  The last case of ``test=ordering`` does, and hangs with the fault. It was
+  seen to do so against a copy of the RTL under build/.
+
+Three survivors remain, and we see no port behaviour that tells them apart:
+
+- ``bridge_target.v`` capture cycle inverted in the command gate enable, so
+  the command registers load in every cycle but the capture cycle. The held
+  address and write data are stable for at least one clk edge before they
+  are captured, so the capture one edge early gives the same values. It
+  differs only when ``ahb_hresetn`` clears the hclk half in the one cycle
+  between the synchronized toggle and its capture, where the interface
+  allows the write to be applied whole or not at all.
 - ``release_path.v`` close during the release check stuck at 0. A release
   check can meet a close of its slot only when the release comes before its
   tile closes with no earlier window on it, which the rules for the reading
@@ -348,6 +465,13 @@ Not checked
 - STATUS is compared only when the block is idle, and during the held
   release, the stalled writer and the deadlock, where its bits are fixed.
 - Scan ports are held at 0 and ``scan_out`` is not looked at.
+  ``test_mode`` is high only for one main reset in ``test=resets``.
+- Verilator evaluates the reset bypass in the clocked logic that it
+  schedules on ``clk`` and on the fall of ``rst_n``, so with ``test_mode``
+  high the reset is removed at the first ``clk`` edge after ``rst_n`` rises,
+  not at the rise. The check accepts the ready outputs one or two edges
+  sooner than without ``test_mode`` for that reason, and does not tell the
+  two apart.
 
 Running
 -------

@@ -41,3 +41,19 @@ export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Timing repair waits for the hook, which reads the constraints again once the tree is built.
+export PRE_CTS_TCL = $(flow_dir)/clock_tree.tcl
+export POST_CTS_TCL = $(flow_dir)/clock_repair.tcl
+export TILE_CACHE_SDC = $(project_root)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_CACHE_REPAIR ?= 1
+# Balanced levels keep the clock gates' branches as deep as the free ones.
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
+	-buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl

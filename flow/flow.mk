@@ -2,8 +2,8 @@ flow_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 4
 
-full_build := $(flow_root)/build/flow
-narrow_build := $(flow_root)/build/flow_narrow
+full_build ?= $(flow_root)/build/flow
+narrow_build ?= $(flow_root)/build/flow_narrow
 stage_results := results/asap7/tile_cache/base
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
@@ -14,7 +14,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 narrow_orfs = $(orfs) OUTLINE=narrow -o $(stage_results)/1_1_yosys_canonicalize.rtlil
 openroad_batch = OMP_NUM_THREADS=$(FLOW_THREADS) openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place floorplan-narrow place-narrow placed placed-narrow timing-report timing-report-narrow \
+.PHONY: synth floorplan place floorplan-narrow place-narrow placed placed-narrow routed routed-narrow \
+	timing-report timing-report-narrow \
 	ci-flow check-flow-fails check-floorplan check-floorplan-fails flow-pictures pin-table
 
 # SYNTHESIS
@@ -82,6 +83,14 @@ placed-narrow: $(narrow_build)/stage_checks.pass
 timing-report-narrow:
 	cd $(narrow_build) && $(narrow_orfs) run RUN_SCRIPT=$(flow_root)/flow/timing_report.tcl \
 		REPORT_DB=$(notdir $(REPORT_DB)) RUN_LOG_NAME_STEM=timing_$(basename $(notdir $(REPORT_DB)))
+
+# CLOCK TREE, ROUTING AND GDS
+# The flow keeps each stage's database in results/, so a change restarts from the stage that it touches.
+routed: placed
+	cd $(full_build) && $(orfs) finish
+
+routed-narrow: placed-narrow
+	cd $(narrow_build) && $(narrow_orfs) finish
 
 # STAGE CHECKS ON BAD INPUTS
 # Each broken input must stop the stage checks, by the rule that it breaks. The unconstrained case is the

@@ -24,8 +24,29 @@ module data_pipeline (
     output reg [159:0]   packed_moves
 );
 
+    // ZERO COUNTS OF ALIGNED BLOCKS
+    reg [31:0] pairs;    // 16 x 2 bits
+    reg [23:0] quads;    // 8 x 3 bits
+    reg [15:0] octets;   // 4 x 4 bits
+    reg [4:0]  half;     // zeros in channels 0 to 15
+    integer n;
+
+    always @* begin
+        for (n = 0; n < 16; n = n + 1)
+            pairs[2*n +: 2] = {1'b0, ~beat_mask[2*n]} + {1'b0, ~beat_mask[2*n + 1]};
+        for (n = 0; n < 8; n = n + 1)
+            quads[3*n +: 3] = {1'b0, pairs[4*n +: 2]} + {1'b0, pairs[4*n + 2 +: 2]};
+        for (n = 0; n < 4; n = n + 1)
+            octets[4*n +: 4] = {1'b0, quads[6*n +: 3]} + {1'b0, quads[6*n + 3 +: 3]};
+        half = {1'b0, octets[3:0]} + {1'b0, octets[7:4]};
+    end
+
     // ISSUE REGISTER
     reg        issued_valid;
+    reg [31:0] issued_pairs;
+    reg [23:0] issued_quads;
+    reg [15:0] issued_octets;
+    reg [4:0]  issued_half;
     reg        issued_last;
     reg [3:0]  issued_id;
     reg [7:0]  issued_first;
@@ -58,6 +79,10 @@ module data_pipeline (
         issued_third    <= 8'd1 << (beat_bank + 3'd2);
         issued_rotation <= beat_rotation;
         issued_mask     <= beat_mask;
+        issued_pairs    <= pairs;
+        issued_quads    <= quads;
+        issued_octets   <= octets;
+        issued_half     <= half;
     end
 
     // BANK SELECT
@@ -79,37 +104,25 @@ module data_pipeline (
     end
 
     // ZEROS BELOW EACH CHANNEL
-    reg [31:0] level_one;   // 16 x 2 bits, zeros in each pair of channels
-    reg [23:0] level_two;   // 8 x 3 bits
-    reg [15:0] level_three; // 4 x 4 bits
-    reg [9:0]  level_four;  // 2 x 5 bits
+    // Channel c counts one aligned block of zeros for each set bit of c. The block counts are formed at
+    // issue and registered, which leaves cycle 8 a sum of five counts at most.
     reg [159:0] zeros_below;
     reg [4:0]   zero_sum;
     integer c;
 
     always @* begin
-        for (i = 0; i < 16; i = i + 1)
-            level_one[2*i +: 2] = {1'b0, ~issued_mask[2*i]} + {1'b0, ~issued_mask[2*i + 1]};
-        for (i = 0; i < 8; i = i + 1)
-            level_two[3*i +: 3] = {1'b0, level_one[4*i +: 2]} + {1'b0, level_one[4*i + 2 +: 2]};
-        for (i = 0; i < 4; i = i + 1)
-            level_three[4*i +: 4] = {1'b0, level_two[6*i +: 3]} + {1'b0, level_two[6*i + 3 +: 3]};
-        for (i = 0; i < 2; i = i + 1)
-            level_four[5*i +: 5] = {1'b0, level_three[8*i +: 4]} + {1'b0, level_three[8*i + 4 +: 4]};
-
-        // Channel c counts one aligned block for each set bit of c.
         for (c = 0; c < 32; c = c + 1) begin
             zero_sum = 5'd0;
-            if (c & 1)
+            if (c % 2 == 1)
                 zero_sum = zero_sum + {4'd0, ~issued_mask[c - 1]};
-            if (c & 2)
-                zero_sum = zero_sum + {3'd0, level_one[2*((c >> 2) << 1) +: 2]};
-            if (c & 4)
-                zero_sum = zero_sum + {2'd0, level_two[3*((c >> 3) << 1) +: 3]};
-            if (c & 8)
-                zero_sum = zero_sum + {1'b0, level_three[4*((c >> 4) << 1) +: 4]};
-            if (c & 16)
-                zero_sum = zero_sum + level_four[4:0];
+            if ((c / 2) % 2 == 1)
+                zero_sum = zero_sum + {3'd0, issued_pairs[2*((c / 4) * 2) +: 2]};
+            if ((c / 4) % 2 == 1)
+                zero_sum = zero_sum + {2'd0, issued_quads[3*((c / 8) * 2) +: 3]};
+            if ((c / 8) % 2 == 1)
+                zero_sum = zero_sum + {1'b0, issued_octets[4*((c / 16) * 2) +: 4]};
+            if (c >= 16)
+                zero_sum = zero_sum + issued_half;
             zeros_below[5*c +: 5] = zero_sum;
         end
     end

@@ -79,6 +79,7 @@ module halo_engine #(
 
     wire [INDEX_BITS-1:0] last_index = WINDOWS - 1;
     wire [INDEX_BITS-1:0] index_one  = 1;
+    wire [INDEX_BITS:0]   one_window = 1;
 
     // REQUEST PORT REGISTER
     reg        ready_q;
@@ -121,16 +122,18 @@ module halo_engine #(
 
     wire window_done;
     wire walk_finished;
+    reg  retiring;          // the oldest window issued its last read in the cycle before
 
     wire slot_free = (occupied_count != WINDOWS);
     wire moving    = port_valid & slot_free;
 
-    wire [INDEX_BITS:0] occupied_next = occupied_count + {{INDEX_BITS{1'b0}}, moving} - {{INDEX_BITS{1'b0}}, window_done};
+    wire [INDEX_BITS:0] occupied_next = occupied_count + {{INDEX_BITS{1'b0}}, moving} - {{INDEX_BITS{1'b0}}, retiring};
     wire                port_next     = (port_valid & ~moving) | accept;
 
     always @(posedge clk) begin
         if (reset) begin
             ready_q        <= 1'b0;
+            retiring       <= 1'b0;
             port_valid     <= 1'b0;
             port_younger   <= 1'b0;
             oldest         <= {INDEX_BITS{1'b0}};
@@ -139,6 +142,7 @@ module halo_engine #(
             unwalked_count <= {(INDEX_BITS+1){1'b0}};
         end else begin
             ready_q    <= ~port_next | (occupied_next != WINDOWS);
+            retiring   <= window_done;
             port_valid <= port_next;
 
             // A window counts as younger than a release whose handshake came before its own.
@@ -147,7 +151,7 @@ module halo_engine #(
             else if (rel_done)
                 port_younger <= 1'b0;
 
-            if (window_done)
+            if (retiring)
                 oldest <= (oldest == last_index) ? {INDEX_BITS{1'b0}} : oldest + index_one;
             if (moving)
                 newest <= (newest == last_index) ? {INDEX_BITS{1'b0}} : newest + index_one;
@@ -196,7 +200,6 @@ module halo_engine #(
         .first_slot     (port_first_slot)
     );
 
-    wire port_lookup  = moving & port_in_map;
     wire port_discard = port_younger & rel_pending & (port_first_slot == rel_slot);
 
     reg [WINDOWS-1:0] newest_hot;
@@ -212,7 +215,9 @@ module halo_engine #(
 
     // WINDOW SLOTS
     wire [WINDOWS-1:0]     allocate = moving ? newest_hot : {WINDOWS{1'b0}};
-    wire [WINDOWS-1:0]     retire   = window_done ? oldest_hot : {WINDOWS{1'b0}};
+    // A slot is freed in the cycle after its window's last read, which keeps the end of an entry out of
+    // the ring counters. The slot still blocks releases of its tiles in that cycle.
+    wire [WINDOWS-1:0]     retire   = retiring ? oldest_hot : {WINDOWS{1'b0}};
     wire                   port_granted;
 
     wire [WINDOWS-1:0]     slot_want;
@@ -341,6 +346,7 @@ module halo_engine #(
         .clk              (clk),
         .reset            (reset),
         .want             (slot_want),
+        .walked           (walked),
         .oldest           (oldest),
         .slot_tile_x      (slot_tile_x),
         .slot_tile_y      (slot_tile_y),
@@ -350,7 +356,7 @@ module halo_engine #(
         .issue            (slot_issue),
         .busy             (lookup_busy),
         .port_moving      (moving),
-        .port_lookup      (port_lookup),
+        .port_in_map      (port_in_map),
         .port_target      (newest_hot),
         .port_tile_x      (port_first_tile_x),
         .port_tile_y      (port_first_tile_y),
@@ -400,7 +406,21 @@ module halo_engine #(
     ) u_sequencer (
         .clk                 (clk),
         .reset               (reset),
-        .pending             (unwalked_count != {(INDEX_BITS+1){1'b0}}),
+        .more_pending        (unwalked_count > one_window),
+        .allocating          (moving),
+        .allocated           (newest),
+        .alloc_in_map        (port_in_map),
+        .alloc_id            (port_id),
+        .alloc_width         (port_width),
+        .alloc_height        (port_height),
+        .alloc_left_zeros    (port_left_zeros),
+        .alloc_right_zeros   (port_right_zeros),
+        .alloc_first_pixel   (port_first_pixel),
+        .alloc_last_pixel    (port_last_pixel),
+        .alloc_last_column   (port_last_column),
+        .alloc_first_row     (port_first_row),
+        .alloc_last_row      (port_last_row),
+        .alloc_first_tile_row (port_first_tile_row),
         .finished            (walk_finished),
         .slot_in_map         (slot_in_map),
         .slot_id             (slot_id),
@@ -531,13 +551,14 @@ module halo_engine #(
     );
 
     // TILES FINISHED BY THE OLDEST WINDOW
+    // The cycle in which the last window retires can already carry the next window's first finished tile.
     wire [3:0] finished_tile = {tile_done_band, 1'b0} + {2'd0, tile_done_band} + {2'd0, tile_done_column};
 
     always @(posedge clk) begin
         if (reset)
             done_tiles <= 9'd0;
-        else if (window_done)
-            done_tiles <= 9'd0;
+        else if (retiring)
+            done_tiles <= tile_done ? (9'd1 << finished_tile) : 9'd0;
         else if (tile_done)
             done_tiles <= done_tiles | (9'd1 << finished_tile);
     end
@@ -613,28 +634,46 @@ module halo_engine #(
     );
 
     // RELEASE CHECK OF THE WINDOW IN THE PORT REGISTER
-    wire [11:0] port_map_width  = layer_width[12*port_layer +: 12];
-    wire [11:0] port_map_height = layer_height[12*port_layer +: 12];
-    wire        port_covers_x;
-    wire        port_covers_y;
+    // The window's tile range is registered after its first cycle in the port register. In that first
+    // cycle a release of its layer is held, which keeps the map arithmetic out of the release path.
+    reg       port_settled;
+    reg       settled_in_map;
+    reg [8:0] settled_tile_x;
+    reg [8:0] settled_tile_y;
+    reg [1:0] settled_last_column;
+    reg [1:0] settled_last_band;
 
-    tile_cover u_port_cover_x (
-        .map_size (port_map_width),
-        .start    (port_x),
-        .extent   (port_width),
-        .tile     (rel_check_x),
-        .covered  (port_covers_x)
-    );
+    always @(posedge clk) begin
+        if (reset)
+            port_settled <= 1'b0;
+        else
+            port_settled <= port_valid & ~moving & ~accept;
+    end
 
-    tile_cover u_port_cover_y (
-        .map_size (port_map_height),
-        .start    (port_y),
-        .extent   (port_height),
-        .tile     (rel_check_y),
-        .covered  (port_covers_y)
-    );
+    always @(posedge clk) begin
+        if (reset) begin
+            settled_in_map      <= 1'b0;
+            settled_tile_x      <= 9'd0;
+            settled_tile_y      <= 9'd0;
+            settled_last_column <= 2'd0;
+            settled_last_band   <= 2'd0;
+        end else if (~port_settled) begin
+            settled_in_map      <= port_in_map;
+            settled_tile_x      <= port_first_tile_x;
+            settled_tile_y      <= port_first_tile_y;
+            settled_last_column <= port_last_column;
+            settled_last_band   <= port_last_band;
+        end
+    end
 
-    wire port_blocked = rel_check_valid & port_valid & ~port_younger & (port_layer == rel_check_layer) & port_covers_x & port_covers_y;
+    wire [9:0] port_column_offset = {1'b0, rel_check_x} - {1'b0, settled_tile_x};
+    wire [9:0] port_band_offset   = {1'b0, rel_check_y} - {1'b0, settled_tile_y};
+
+    wire port_in_columns = (port_column_offset[9:2] == 8'd0) & (port_column_offset[1:0] <= settled_last_column);
+    wire port_in_bands   = (port_band_offset[9:2] == 8'd0) & (port_band_offset[1:0] <= settled_last_band);
+    wire port_covers     = ~port_settled | (settled_in_map & port_in_columns & port_in_bands);
+
+    wire port_blocked = rel_check_valid & port_valid & ~port_younger & (port_layer == rel_check_layer) & port_covers;
 
     assign rel_blocked = port_blocked | (slot_blocked != {WINDOWS{1'b0}});
 
@@ -654,14 +693,27 @@ module halo_engine #(
     assign windows_busy       = port_valid | (occupied_count != {(INDEX_BITS+1){1'b0}});
     assign layer_windows_busy = busy_layers;
 
-    // Every window waits on a close when nothing is queued, no lookup is pending and the sequencer needs a tile it waits on.
-    wire all_waiting = windows_busy & queue_empty & stalled_on_tile & ~lookup_busy & (slot_want == {WINDOWS{1'b0}}) & ~moving;
+    // Every window waits on a close when nothing is queued, no lookup is pending and the sequencer needs a
+    // tile that its window waits on. The terms are registered first, as the bit is only status.
+    reg waiting_busy;
+    reg waiting_empty;
+    reg waiting_stalled;
+    reg waiting_idle;
 
     always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
+            waiting_busy        <= 1'b0;
+            waiting_empty       <= 1'b0;
+            waiting_stalled     <= 1'b0;
+            waiting_idle        <= 1'b0;
             windows_all_waiting <= 1'b0;
-        else
-            windows_all_waiting <= all_waiting;
+        end else begin
+            waiting_busy        <= windows_busy;
+            waiting_empty       <= queue_empty;
+            waiting_stalled     <= stalled_on_tile;
+            waiting_idle        <= ~lookup_busy & (slot_want == {WINDOWS{1'b0}}) & ~moving;
+            windows_all_waiting <= waiting_busy & waiting_empty & waiting_stalled & waiting_idle;
+        end
     end
 
 endmodule

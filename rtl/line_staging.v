@@ -59,9 +59,10 @@ module line_staging (
             wire [135:0] head_word;
 
             // ROOM CHECK
-            // A word granted to the bank this cycle leaves room at the same edge.
-            assign bank_fits[b] = (data_here & mask_here) ? ~bank_valid[b] | (~bank_full[b] & ww_grant[b]) :
-                                  (data_here | mask_here) ? ~bank_full[b] | ww_grant[b] :
+            // Room is judged from the queue's own flops. This cycle's grant is left out, because it comes late
+            // through the bank arbiter and would steer every staging register.
+            assign bank_fits[b] = (data_here & mask_here) ? ~bank_valid[b] :
+                                  (data_here | mask_here) ? ~bank_full[b] :
                                                             1'b1;
 
             staging_queue u_queue (

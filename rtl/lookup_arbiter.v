@@ -8,6 +8,7 @@ module lookup_arbiter #(
 
     // SLOT REQUESTS
     input  [WINDOWS-1:0]        want,
+    input  [WINDOWS-1:0]        walked,
     input  [INDEX_BITS-1:0]     oldest,
     input  [WINDOWS*9-1:0]      slot_tile_x,
     input  [WINDOWS*9-1:0]      slot_tile_y,
@@ -19,7 +20,7 @@ module lookup_arbiter #(
 
     // REQUEST PORT
     input                       port_moving,
-    input                       port_lookup,
+    input                       port_in_map,
     input  [WINDOWS-1:0]        port_target,
     input  [8:0]                port_tile_x,
     input  [8:0]                port_tile_y,
@@ -52,18 +53,24 @@ module lookup_arbiter #(
     reg [8:0]         request_tile_y;
     reg [1:0]         request_layer;
 
-    // The request port's first lookup goes ahead of the register, which keeps the port's path to the header macro short.
-    assign lk_valid = port_moving ? port_lookup : request_valid;
+    // The request port's first lookup goes ahead of the register and does not wait for the window's map
+    // check, which keeps the port's path to the header macro short. The header of a window with no pixel
+    // inside the map is dropped on return.
+    assign lk_valid = port_moving | request_valid;
     assign lk_slot  = port_moving ? port_slot : request_slot;
 
-    assign port_granted = port_lookup & lk_grant;
+    assign port_granted = port_moving & lk_grant;
 
     wire request_issued = request_valid & ~port_moving & lk_grant;
     wire request_open   = ~request_valid | request_issued;
 
     assign issue = request_issued ? request_owner : {WINDOWS{1'b0}};
 
-    // OLDEST WINDOW FIRST
+    // WALKED WINDOW FIRST, THEN THE OLDEST
+    // Requests of the other windows are taken from a register, one cycle late, which keeps the
+    // sequencer's position out of the path to the lookup register. The walked window's request is live,
+    // because its next band is looked up while it reads the last row of the band before.
+    reg [WINDOWS-1:0] want_late;
     reg [WINDOWS-1:0] not_older;
     integer i;
 
@@ -72,11 +79,21 @@ module lookup_arbiter #(
             not_older[i] = (i >= oldest);
     end
 
-    wire [WINDOWS-1:0] want_late  = want & not_older;
-    wire [WINDOWS-1:0] candidates = (want_late != {WINDOWS{1'b0}}) ? want_late : want;
-    wire [WINDOWS-1:0] chosen     = candidates & (~candidates + {{(WINDOWS-1){1'b0}}, 1'b1});
+    wire [WINDOWS-1:0] walked_want = want & walked;
+    wire [WINDOWS-1:0] lookahead   = want_late & ~walked;
+    wire [WINDOWS-1:0] ahead_late  = lookahead & not_older;
+    wire [WINDOWS-1:0] candidates  = (ahead_late != {WINDOWS{1'b0}}) ? ahead_late : lookahead;
+    wire [WINDOWS-1:0] oldest_want = candidates & (~candidates + {{(WINDOWS-1){1'b0}}, 1'b1});
+    wire [WINDOWS-1:0] chosen      = (walked_want != {WINDOWS{1'b0}}) ? walked_want : oldest_want;
 
     assign select = request_open ? chosen : {WINDOWS{1'b0}};
+
+    always @(posedge clk) begin
+        if (reset)
+            want_late <= {WINDOWS{1'b0}};
+        else
+            want_late <= want & ~select;
+    end
 
     // CHOSEN SLOT'S TILE
     reg [8:0] chosen_tile_x;
@@ -146,7 +163,7 @@ module lookup_arbiter #(
             flight_layer   <= port_granted ? port_layer : request_layer;
             flight_closed  <= lk_closed;
             flight_count   <= lk_count;
-            flight_discard <= port_granted & port_discard;
+            flight_discard <= port_granted & (port_discard | ~port_in_map);
         end
     end
 
@@ -154,7 +171,7 @@ module lookup_arbiter #(
     wire header_match = (hs_header[1:0] == flight_layer) & (hs_header[10:2] == flight_tile_x) & (hs_header[19:11] == flight_tile_y);
 
     assign returned         = flight_valid ? flight_owner : {WINDOWS{1'b0}};
-    assign return_ok        = flight_closed & header_match & ~flight_discard;
+    assign return_ok        = (flight_closed & ~flight_discard) & header_match;
     assign return_discard   = flight_discard;
     assign return_tile_slot = flight_slot;
     assign return_count     = flight_count;

@@ -8,8 +8,24 @@ module row_sequencer #(
     input                         reset,
 
     // WINDOW BEING WALKED
-    input                         pending,
+    input                         more_pending,     // the window after the current one is in its slot
     output                        finished,
+
+    // WINDOW BEING ALLOCATED
+    input                         allocating,
+    input  [INDEX_BITS-1:0]       allocated,
+    input                         alloc_in_map,
+    input  [3:0]                  alloc_id,
+    input  [2:0]                  alloc_width,
+    input  [2:0]                  alloc_height,
+    input  [2:0]                  alloc_left_zeros,
+    input  [2:0]                  alloc_right_zeros,
+    input  [1:0]                  alloc_first_pixel,
+    input  [1:0]                  alloc_last_pixel,
+    input  [1:0]                  alloc_last_column,
+    input  [2:0]                  alloc_first_row,
+    input  [2:0]                  alloc_last_row,
+    input  [1:0]                  alloc_first_tile_row,
 
     // SLOT GEOMETRY
     input  [WINDOWS-1:0]          slot_in_map,
@@ -31,8 +47,8 @@ module row_sequencer #(
     input  [WINDOWS*174-1:0]      entry_data,
     output [WINDOWS*3-1:0]        release_column,
     output [WINDOWS-1:0]          walked,
-    output                        walk_band_end,
-    output [1:0]                  walk_band,
+    output reg                    walk_band_end,
+    output reg [1:0]              walk_band,
 
     // HEADER ARRIVING THIS CYCLE
     input  [WINDOWS-1:0]          returned,
@@ -70,13 +86,11 @@ module row_sequencer #(
     reg [1:0]            column;
 
     // CURRENT WINDOW
+    // The sequencer keeps its own copy of the current window's geometry, taken from the decoder when the
+    // window is allocated in the same cycle, so that the item fields come from local registers.
     reg [WINDOWS-1:0] current_hot;
-    integer i;
-
-    always @* begin
-        for (i = 0; i < WINDOWS; i = i + 1)
-            current_hot[i] = (current == i);
-    end
+    reg [2:0]         column_hot;
+    reg               loaded;
 
     reg       in_map;
     reg [3:0] id;
@@ -90,39 +104,56 @@ module row_sequencer #(
     reg [2:0] first_row;
     reg [2:0] last_row;
     reg [1:0] first_tile_row;
+
+    wire [INDEX_BITS-1:0] following     = (current == WINDOWS - 1) ? {INDEX_BITS{1'b0}} : current + {{(INDEX_BITS-1){1'b0}}, 1'b1};
+    wire [WINDOWS-1:0]    following_hot = {current_hot[WINDOWS-2:0], current_hot[WINDOWS-1]};
+
+    reg       slot_in_map_next;
+    reg [3:0] slot_id_next;
+    reg [2:0] slot_width_next;
+    reg [2:0] slot_height_next;
+    reg [2:0] slot_left_zeros_next;
+    reg [2:0] slot_right_zeros_next;
+    reg [1:0] slot_first_pixel_next;
+    reg [1:0] slot_last_pixel_next;
+    reg [1:0] slot_last_column_next;
+    reg [2:0] slot_first_row_next;
+    reg [2:0] slot_last_row_next;
+    reg [1:0] slot_first_tile_row_next;
     reg       window_waiting;
     reg       window_returned;
+    integer i;
 
     always @* begin
-        in_map          = 1'b0;
-        id              = 4'd0;
-        width           = 3'd0;
-        height          = 3'd0;
-        left_zeros      = 3'd0;
-        right_zeros     = 3'd0;
-        first_pixel     = 2'd0;
-        last_pixel      = 2'd0;
-        last_column     = 2'd0;
-        first_row       = 3'd0;
-        last_row        = 3'd0;
-        first_tile_row  = 2'd0;
-        window_waiting  = 1'b0;
-        window_returned = 1'b0;
+        slot_in_map_next         = 1'b0;
+        slot_id_next             = 4'd0;
+        slot_width_next          = 3'd0;
+        slot_height_next         = 3'd0;
+        slot_left_zeros_next     = 3'd0;
+        slot_right_zeros_next    = 3'd0;
+        slot_first_pixel_next    = 2'd0;
+        slot_last_pixel_next     = 2'd0;
+        slot_last_column_next    = 2'd0;
+        slot_first_row_next      = 3'd0;
+        slot_last_row_next       = 3'd0;
+        slot_first_tile_row_next = 2'd0;
+        window_waiting           = 1'b0;
+        window_returned          = 1'b0;
         for (i = 0; i < WINDOWS; i = i + 1) begin
-            in_map          = in_map | (current_hot[i] & slot_in_map[i]);
-            id              = id | ({4{current_hot[i]}} & slot_id[4*i +: 4]);
-            width           = width | ({3{current_hot[i]}} & slot_width[3*i +: 3]);
-            height          = height | ({3{current_hot[i]}} & slot_height[3*i +: 3]);
-            left_zeros      = left_zeros | ({3{current_hot[i]}} & slot_left_zeros[3*i +: 3]);
-            right_zeros     = right_zeros | ({3{current_hot[i]}} & slot_right_zeros[3*i +: 3]);
-            first_pixel     = first_pixel | ({2{current_hot[i]}} & slot_first_pixel[2*i +: 2]);
-            last_pixel      = last_pixel | ({2{current_hot[i]}} & slot_last_pixel[2*i +: 2]);
-            last_column     = last_column | ({2{current_hot[i]}} & slot_last_column[2*i +: 2]);
-            first_row       = first_row | ({3{current_hot[i]}} & slot_first_row[3*i +: 3]);
-            last_row        = last_row | ({3{current_hot[i]}} & slot_last_row[3*i +: 3]);
-            first_tile_row  = first_tile_row | ({2{current_hot[i]}} & slot_first_tile_row[2*i +: 2]);
-            window_waiting  = window_waiting | (current_hot[i] & slot_waiting[i]);
-            window_returned = window_returned | (current_hot[i] & returned[i]);
+            slot_in_map_next         = slot_in_map_next | (following_hot[i] & slot_in_map[i]);
+            slot_id_next             = slot_id_next | ({4{following_hot[i]}} & slot_id[4*i +: 4]);
+            slot_width_next          = slot_width_next | ({3{following_hot[i]}} & slot_width[3*i +: 3]);
+            slot_height_next         = slot_height_next | ({3{following_hot[i]}} & slot_height[3*i +: 3]);
+            slot_left_zeros_next     = slot_left_zeros_next | ({3{following_hot[i]}} & slot_left_zeros[3*i +: 3]);
+            slot_right_zeros_next    = slot_right_zeros_next | ({3{following_hot[i]}} & slot_right_zeros[3*i +: 3]);
+            slot_first_pixel_next    = slot_first_pixel_next | ({2{following_hot[i]}} & slot_first_pixel[2*i +: 2]);
+            slot_last_pixel_next     = slot_last_pixel_next | ({2{following_hot[i]}} & slot_last_pixel[2*i +: 2]);
+            slot_last_column_next    = slot_last_column_next | ({2{following_hot[i]}} & slot_last_column[2*i +: 2]);
+            slot_first_row_next      = slot_first_row_next | ({3{following_hot[i]}} & slot_first_row[3*i +: 3]);
+            slot_last_row_next       = slot_last_row_next | ({3{following_hot[i]}} & slot_last_row[3*i +: 3]);
+            slot_first_tile_row_next = slot_first_tile_row_next | ({2{following_hot[i]}} & slot_first_tile_row[2*i +: 2]);
+            window_waiting           = window_waiting | (current_hot[i] & slot_waiting[i]);
+            window_returned          = window_returned | (current_hot[i] & returned[i]);
         end
     end
 
@@ -164,16 +195,16 @@ module row_sequencer #(
         stored       = 58'd0;
         for (i = 0; i < WINDOWS; i = i + 1) begin
             for (k = 0; k < 3; k = k + 1) begin
-                stored_valid = stored_valid | (current_hot[i] & (column == k) & entry_valid[3*i + k]);
-                stored       = stored | ({58{current_hot[i] & (column == k)}} & entry_data[174*i + 58*k +: 58]);
+                stored_valid = stored_valid | (current_hot[i] & column_hot[k] & entry_valid[3*i + k]);
+                stored       = stored | ({58{current_hot[i] & column_hot[k]}} & entry_data[174*i + 58*k +: 58]);
             end
         end
     end
 
     // A header that arrives in this cycle is used at once, which gives the first beat its cycle-3 mask read.
-    wire        bypass   = ~stored_valid & window_returned & return_ok;
-    wire [57:0] header   = bypass ? {return_chain, return_header} : stored;
-    wire        header_ready = stored_valid | bypass;
+    // Its fields are selected whenever no header is stored and only the push waits for the header check,
+    // so the macro read reaches the item fields and the mask address through muxes alone.
+    wire [57:0] header = stored_valid ? stored : {return_chain, return_header};
 
     wire [7:0] first_segment = header[7:0];
     wire [5:0] row_offset    = (tile_row == 2'd1) ? header[13:8] :
@@ -190,9 +221,11 @@ module row_sequencer #(
     wire lane = queue_tail[0];
     wire lane_ready = lane_free[lane];
 
-    wire item_ready = ~map_row | (header_ready & lane_ready);
+    // The header check arrives late, so it enters the push last.
+    wire push_ready  = loaded & queue_space & (~map_row | (stored_valid & lane_ready));
+    wire push_header = loaded & queue_space & map_row & lane_ready & window_returned;
 
-    assign push     = pending & queue_space & item_ready;
+    assign push     = push_ready | (push_header & return_ok);
     assign finished = push & window_end;
 
     assign lane_load = (push & map_row) ? {lane, ~lane} : 2'b00;
@@ -208,29 +241,114 @@ module row_sequencer #(
         end
     endgenerate
 
-    assign walked        = pending ? current_hot : {WINDOWS{1'b0}};
-    assign walk_band_end = map_row & band_end;
-    assign walk_band     = band;
+    assign walked = loaded ? current_hot : {WINDOWS{1'b0}};
 
-    assign stalled_on_tile = pending & map_row & ~header_ready & window_waiting;
+    assign stalled_on_tile = loaded & map_row & ~stored_valid & ~(window_returned & return_ok) & window_waiting;
 
-    // ADVANCE
+    // NEXT WINDOW
+    wire take_next      = push & window_end & more_pending;
+    wire take_allocated = allocating & (allocated == (push & window_end ? following : current)) & (~loaded | (push & window_end));
+
+    // BAND END OF THE NEXT ROW
+    // Registered for the slots' early lookups, and taken with the geometry for a window's first row.
+    wire [2:0] next_row        = row + 3'd1;
+    wire       next_map_row    = in_map & (next_row >= first_row) & (next_row <= last_row);
+    wire [2:0] next_map_offset = next_row - first_row;
+    wire [3:0] next_tile_pos   = {2'd0, first_tile_row} + {1'b0, next_map_offset};
+    wire       next_band_end   = next_map_row & ((next_tile_pos[1:0] == 2'd3) | (next_row == last_row));
+
     always @(posedge clk) begin
         if (reset) begin
-            current <= {INDEX_BITS{1'b0}};
-            row     <= 3'd0;
-            column  <= 2'd0;
-        end else if (push) begin
-            if (window_end) begin
-                current <= (current == WINDOWS - 1) ? {INDEX_BITS{1'b0}} : current + {{(INDEX_BITS-1){1'b0}}, 1'b1};
-                row     <= 3'd0;
-                column  <= 2'd0;
-            end else if (row_end) begin
-                row    <= row + 3'd1;
-                column <= 2'd0;
-            end else begin
-                column <= column + 2'd1;
+            walk_band_end <= 1'b0;
+            walk_band     <= 2'd0;
+        end else if (take_next) begin
+            walk_band_end <= slot_in_map_next & (slot_first_row_next == 3'd0) & ((slot_first_tile_row_next == 2'd3) | (slot_last_row_next == 3'd0));
+            walk_band     <= 2'd0;
+        end else if (take_allocated) begin
+            walk_band_end <= alloc_in_map & (alloc_first_row == 3'd0) & ((alloc_first_tile_row == 2'd3) | (alloc_last_row == 3'd0));
+            walk_band     <= 2'd0;
+        end else if (push & window_end) begin
+            walk_band_end <= 1'b0;
+            walk_band     <= 2'd0;
+        end else if (push & row_end) begin
+            walk_band_end <= next_band_end;
+            walk_band     <= next_tile_pos[3:2];
+        end
+    end
+
+    // ADVANCE
+
+    always @(posedge clk) begin
+        if (reset) begin
+            current     <= {INDEX_BITS{1'b0}};
+            current_hot <= {{(WINDOWS-1){1'b0}}, 1'b1};
+            row         <= 3'd0;
+            column      <= 2'd0;
+            column_hot  <= 3'b001;
+            loaded      <= 1'b0;
+        end else begin
+            if (push & window_end) begin
+                current     <= following;
+                current_hot <= following_hot;
+                row         <= 3'd0;
+                column      <= 2'd0;
+                column_hot  <= 3'b001;
+            end else if (push & row_end) begin
+                row        <= row + 3'd1;
+                column     <= 2'd0;
+                column_hot <= 3'b001;
+            end else if (push) begin
+                column     <= column + 2'd1;
+                column_hot <= {column_hot[1:0], 1'b0};
             end
+
+            if (take_next | take_allocated)
+                loaded <= 1'b1;
+            else if (push & window_end)
+                loaded <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            in_map         <= 1'b0;
+            id             <= 4'd0;
+            width          <= 3'd0;
+            height         <= 3'd0;
+            left_zeros     <= 3'd0;
+            right_zeros    <= 3'd0;
+            first_pixel    <= 2'd0;
+            last_pixel     <= 2'd0;
+            last_column    <= 2'd0;
+            first_row      <= 3'd0;
+            last_row       <= 3'd0;
+            first_tile_row <= 2'd0;
+        end else if (take_next) begin
+            in_map         <= slot_in_map_next;
+            id             <= slot_id_next;
+            width          <= slot_width_next;
+            height         <= slot_height_next;
+            left_zeros     <= slot_left_zeros_next;
+            right_zeros    <= slot_right_zeros_next;
+            first_pixel    <= slot_first_pixel_next;
+            last_pixel     <= slot_last_pixel_next;
+            last_column    <= slot_last_column_next;
+            first_row      <= slot_first_row_next;
+            last_row       <= slot_last_row_next;
+            first_tile_row <= slot_first_tile_row_next;
+        end else if (take_allocated) begin
+            in_map         <= alloc_in_map;
+            id             <= alloc_id;
+            width          <= alloc_width;
+            height         <= alloc_height;
+            left_zeros     <= alloc_left_zeros;
+            right_zeros    <= alloc_right_zeros;
+            first_pixel    <= alloc_first_pixel;
+            last_pixel     <= alloc_last_pixel;
+            last_column    <= alloc_last_column;
+            first_row      <= alloc_first_row;
+            last_row       <= alloc_last_row;
+            first_tile_row <= alloc_first_tile_row;
         end
     end
 

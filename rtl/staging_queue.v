@@ -6,7 +6,7 @@ module staging_queue (
 
     // ENQUEUE
     input          push_one,
-    input          push_two,      // mask word, then data word
+    input          push_two,      // mask word, then data word, into an empty queue
     input          mask_here,     // the first word pushed is the mask word
     input  [136:0] mask_word,     // {tag, row, data}
     input  [136:0] data_word,
@@ -21,82 +21,78 @@ module staging_queue (
     output [1:0]   tag_held
 );
 
-    reg          head_valid_q;
-    reg          tail_valid_q;
-    reg  [136:0] head_q;
-    reg  [136:0] tail_q;
+    // The words stay in place and two pointers move, so the bank grant, which arrives late, steers only the
+    // pointer and valid flops and never the word registers.
+    reg          read_pointer;
+    reg          write_pointer;
+    reg  [1:0]   entry_valid;
+    reg  [136:0] entry_0;
+    reg  [136:0] entry_1;
 
-    wire pop  = grant & head_valid_q;
+    wire pop  = grant & head_valid;
     wire push = push_one | push_two;
 
-    // LOAD CONDITIONS
-    // The packer counts this cycle's grant as room, so a full queue can take
-    // one word and an emptying queue two while its head leaves.
-    wire head_from_tail = pop & tail_valid_q;
-    wire head_load      = head_from_tail | (push & (~head_valid_q | pop));
-    wire tail_keeps_one = head_valid_q & (~pop | tail_valid_q);
-    wire tail_from_push = push & tail_keeps_one;
-    wire tail_load      = tail_from_push | (push_two & (~head_valid_q | pop));
+    // POINTERS AND VALID BITS
+    wire [1:0] pushed = push_two ? 2'b11 :
+                        push_one ? (write_pointer ? 2'b10 : 2'b01) :
+                                   2'b00;
+    wire [1:0] popped = pop ? (read_pointer ? 2'b10 : 2'b01) : 2'b00;
 
     always @(posedge clk) begin
         if (reset) begin
-            head_valid_q <= 1'b0;
-            tail_valid_q <= 1'b0;
+            read_pointer  <= 1'b0;
+            write_pointer <= 1'b0;
+            entry_valid   <= 2'b00;
         end else begin
-            head_valid_q <= (head_valid_q & ~pop) | head_from_tail | push;
-            tail_valid_q <= (tail_valid_q & ~pop) | tail_load;
+            entry_valid <= (entry_valid & ~popped) | pushed;
+            if (pop)
+                read_pointer <= ~read_pointer;
+            if (push_one)
+                write_pointer <= ~write_pointer;
         end
     end
 
-    // ENTRY SELECTS
-    // Reset is folded into these one-hot selects, so that each entry bit costs
-    // one AND-OR gate in front of its flop.
-    wire head_take_tail = ~reset & head_from_tail;
-    wire head_take_mask = ~reset & ~head_from_tail & mask_here;
-    wire head_take_data = ~reset & ~head_from_tail & ~mask_here;
-
-    // The tail selects leave out the push itself, which arrives late through
-    // the room check of every bank, and the gate enable alone carries it.
-    wire tail_take_mask = ~reset & tail_keeps_one & mask_here;
-    wire tail_take_data = ~reset & ~(tail_keeps_one & mask_here);
-
-    wire [136:0] head_next = ({137{head_take_tail}} & tail_q)
-                           | ({137{head_take_mask}} & mask_word)
-                           | ({137{head_take_data}} & data_word);
-    wire [136:0] tail_next = ({137{tail_take_mask}} & mask_word)
-                           | ({137{tail_take_data}} & data_word);
-
     // ENTRY REGISTERS
-    wire head_clk;
-    wire tail_clk;
+    // A double push writes the mask word at the write pointer and the data word behind it.
+    wire load_0 = push_two | (push_one & ~write_pointer);
+    wire load_1 = push_two | (push_one & write_pointer);
 
-    clock_gate u_head_gate (
+    wire mask_into_0 = push_two ? ~write_pointer : mask_here;
+    wire mask_into_1 = push_two ? write_pointer : mask_here;
+
+    wire entry_0_clk;
+    wire entry_1_clk;
+
+    clock_gate u_entry_0_gate (
         .clk     (clk),
-        .enable  (head_load | reset),
+        .enable  (load_0 | reset),
         .test_en (scan_en),
-        .gclk    (head_clk)
+        .gclk    (entry_0_clk)
     );
 
-    clock_gate u_tail_gate (
+    clock_gate u_entry_1_gate (
         .clk     (clk),
-        .enable  (tail_load | reset),
+        .enable  (load_1 | reset),
         .test_en (scan_en),
-        .gclk    (tail_clk)
+        .gclk    (entry_1_clk)
     );
 
-    always @(posedge head_clk) begin
-        head_q <= head_next;
+    always @(posedge entry_0_clk) begin
+        entry_0 <= mask_into_0 ? mask_word : data_word;
     end
 
-    always @(posedge tail_clk) begin
-        tail_q <= tail_next;
+    always @(posedge entry_1_clk) begin
+        entry_1 <= mask_into_1 ? mask_word : data_word;
     end
 
-    assign head_valid = head_valid_q;
-    assign full       = head_valid_q & tail_valid_q;
-    assign head_word  = head_q[135:0];
+    // HEAD
+    wire [136:0] head = read_pointer ? entry_1 : entry_0;
 
-    assign tag_held[0] = (head_valid_q & ~head_q[136]) | (tail_valid_q & ~tail_q[136]);
-    assign tag_held[1] = (head_valid_q & head_q[136]) | (tail_valid_q & tail_q[136]);
+    assign head_valid = |(entry_valid & (read_pointer ? 2'b10 : 2'b01));
+    assign full       = &entry_valid;
+    assign head_word  = head[135:0];
+
+    assign tag_held[0] = (entry_valid[0] & ~entry_0[136]) | (entry_valid[1] & ~entry_1[136]);
+    assign tag_held[1] = (entry_valid[0] & entry_0[136]) | (entry_valid[1] & entry_1[136]);
 
 endmodule

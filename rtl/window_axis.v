@@ -14,31 +14,36 @@ module window_axis (
 
     // MAP LIMIT
     wire [11:0] limit = map_size[11] ? 12'd2048 : map_size;
+    wire [11:0] top   = limit - 12'd1;
 
     // WINDOW END
-    wire [12:0] stop = {start[11], start} + {10'd0, extent};
+    wire [12:0] stop   = {start[11], start} + {10'd0, extent};
+    wire [13:0] beyond = {{2{start[11]}}, start} + {11'd0, extent} - {2'b00, limit};
 
     wire start_below = start[11] ? (limit != 12'd0) : ({1'b0, start[10:0]} < limit);
     wire stop_above  = ~stop[12];
-    wire stop_beyond = stop_above & (stop[11:0] >= limit);
+    wire stop_beyond = stop_above & ~beyond[13];
 
     assign has_pixels = start_below & stop_above;
 
     // ZERO PIXELS AT BOTH ENDS
     wire [2:0] lead_count  = 3'd0 - start[2:0];
-    wire [2:0] trail_count = stop[2:0] - limit[2:0] + 3'd1;
+    wire [2:0] trail_count = beyond[2:0] + 3'd1;
 
     assign lead_zeros  = start[11] ? lead_count : 3'd0;
     assign trail_zeros = stop_beyond ? trail_count : 3'd0;
 
-    // PIXELS INSIDE THE MAP
-    wire [3:0]  count = {1'b0, extent} + 4'd1 - {1'b0, lead_zeros} - {1'b0, trail_zeros};
+    // FIRST AND LAST PIXELS INSIDE THE MAP
+    // The tile span is at most 2, so two bits of each tile number give it. Both ends are formed at once
+    // and the map edge picks one, which keeps this decode inside cycle 1.
     wire [10:0] first = start[11] ? 11'd0 : start[10:0];
-    wire [3:0]  last  = {2'b00, first[1:0]} + count - 4'd1;
+
+    wire [1:0] span_to_stop = stop[3:2] - first[3:2];
+    wire [1:0] span_to_edge = top[3:2] - first[3:2];
 
     assign first_tile  = first[10:2];
     assign first_pixel = first[1:0];
-    assign last_pixel  = last[1:0];
-    assign last_tile   = last[3:2];
+    assign last_pixel  = stop_beyond ? top[1:0] : stop[1:0];
+    assign last_tile   = stop_beyond ? span_to_edge : span_to_stop;
 
 endmodule

@@ -16,6 +16,7 @@ module tile_cache_tb;
   reg   hclk;
   reg   rst_n;
   reg   ahb_hresetn;
+  reg   test_mode;
 
   // STREAM INPUTS
   reg          wr_valid;
@@ -70,7 +71,7 @@ module tile_cache_tb;
     .hclk          (hclk),
     .ahb_hresetn   (ahb_hresetn),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'd0),
     .scan_out      (scan_out),
     .wr_valid      (wr_valid),
@@ -201,6 +202,11 @@ module tile_cache_tb;
   int      latency_count;
   window_record last_window;
 
+  // READY RISE AFTER RST_N
+  longint  reset_low_cycle;
+  longint  ready_cycle;
+  bit [2:0] ready_seen;
+
   // OUTPUT PROTOCOL STATE
   bit      hd_stalled;
   beat_t   hd_data_held;
@@ -249,6 +255,19 @@ module tile_cache_tb;
     if (!rst_n && checks_armed) begin
       if (inject == "reset" || wr_ready !== 1'b0 || rq_ready !== 1'b0 || rl_ready !== 1'b0 || hd_valid !== 1'b0)
         fail($sformatf("during rst_n: wr_ready %b rq_ready %b rl_ready %b hd_valid %b", wr_ready, rq_ready, rl_ready, hd_valid));
+    end
+
+    // READY RISE
+    // The cycle by which each ready output has been high at least once since rst_n
+    if (!rst_n) begin
+      reset_low_cycle = cycle;
+      ready_cycle = -1;
+      ready_seen = 0;
+    end
+    else if (ready_cycle < 0) begin
+      ready_seen |= {wr_ready === 1'b1, rq_ready === 1'b1, rl_ready === 1'b1};
+      if (&ready_seen)
+        ready_cycle = cycle;
     end
 
     // UNKNOWN OUTPUTS
@@ -1402,6 +1421,7 @@ module tile_cache_tb;
 
       last_word_case();
       equal_coordinates_case();
+      nine_word_rows();
 
       // EVERY SLOT AT EVERY STRIPE
       for (int stripe = 2; stripe <= 4; stripe++)
@@ -1492,6 +1512,34 @@ module tile_cache_tb;
             push_tile_data(0, 0, 2, 1, last_row_zero);
         end
         wait_idle("window on a tile whose last word waits for bank 3");
+      end
+    endtask
+
+    // A row of nine words has its mask word and its ninth word in one bank, and both are staged
+    // in the cycle of the row's fourth pixel. Tile k opens with a row of k + 1 words, so its three
+    // nine-word rows start in banks k + 1 to k + 3 and every bank meets the case. In the second
+    // round windows on dense tiles read the banks while the tiles are written.
+    task automatic nine_word_rows();
+      tile_data_t data;
+      set_traffic(0, 0, 0, 100);
+      for (int round = 0; round < 2; round++) begin
+        if (round == 1) begin
+          for (int tx = 0; tx < 4; tx++)
+            push_tile(0, tx, 12, 2, KIND_DENSE);
+          wait_idle("dense tiles read beside the nine-word rows");
+          for (int n = 0; n < 8; n++)
+            push_window(0, 4 * (n % 4), 48, 4, 4);
+        end
+        for (int k = 0; k < 8; k++) begin
+          make_row(data, 0, 16 * k);
+          for (int row = 1; row < 4; row++)
+            make_row(data, row, pick(113, 128));
+          if (tile_words(data) != k + 28)
+            fail($sformatf("nine-word rows: tile %0d is %0d words", k, tile_words(data)));
+          push_tile_data(0, k, 10, 1, data);
+          push_window(0, 4 * k, 40, 4, 4);
+        end
+        wait_idle($sformatf("nine-word rows in every bank, round %0d", round));
       end
     endtask
 
@@ -1887,7 +1935,39 @@ module tile_cache_tb;
         check_all_registers("configuration kept through a fabric reset");
       end
 
+      test_mode_reset();
       bridge_sweep();
+    endtask
+
+    // A main reset in mid-traffic with test_mode high. The bypass removes the two stages of the
+    // rst_n synchronizer, so the ready outputs rise up to two clk edges sooner than after the last
+    // functional main reset. Verilator updates the bypass mux only at the next clk edge, which
+    // makes it one edge, so one or two are accepted.
+    task automatic test_mode_reset();
+      longint functional_edges;
+      longint bypass_edges;
+      functional_edges = ready_cycle - reset_low_cycle;
+      test_mode = 1;
+      configure_layer(0, 32, 32, 3);
+      set_traffic(10, 10, 10, 70);
+      background_traffic(30);
+      step(pick(50, 400));
+      fork
+        main_reset(10.0);
+        begin
+          #(0.5);
+          first_cycle_traffic();
+        end
+      join
+      while (ready_cycle < 0 && cycle - reset_low_cycle < 20)
+        step();
+      bypass_edges = ready_cycle - reset_low_cycle;
+      $display("resets: ready outputs high %0d clk edges after rst_n, %0d with test_mode", functional_edges, bypass_edges);
+      if (ready_cycle < 0 || bypass_edges >= functional_edges || bypass_edges < functional_edges - 2)
+        fail($sformatf("test_mode: ready outputs high %0d edges after rst_n, %0d without test_mode", bypass_edges, functional_edges));
+      test_mode = 0;
+      set_traffic(0, 0, 0, 100);
+      after_main_reset("main reset in test mode");
     endtask
 
     // Each reset alone in every hclk cycle of a bridge write and of a bridge read, after an odd
@@ -2246,13 +2326,19 @@ module tile_cache_tb;
 
       // RELEASE BEHIND A WINDOW IN THE PORT REGISTER
       // Tile (1, 16) waits for the slot of (1, 0). Its window and three more fill the window
-      // slots, and a window on tile (0, 0) that ends short of tile 1 waits in the port
-      // register, older than the release of (1, 0) that everything waits for.
-      for (int round = 0; round < 4; round++) begin
+      // slots, and a window that does not cover tile (1, 0) waits in the port register, older
+      // than the release of (1, 0) that everything waits for. The port window lies on tile (0, 0)
+      // and ends short of tile 1 in rounds 0 to 3, and lies on tile (1, 4) and (1, 8), in the
+      // column of (1, 0) but four and eight tile rows below it, in rounds 4 and 5.
+      for (int round = 0; round < 6; round++) begin
         int start_x;
+        int port_tx;
+        int port_ty;
         start_x = round % 2 ? 1 : 0;
+        port_tx = round < 4 ? 0 : 1;
+        port_ty = round < 4 ? 0 : 4 * (round - 3);
         push_tile(0, 1, 0, 1, KIND_HALF);
-        push_tile(0, 0, 0, 1, KIND_HALF);
+        push_tile(0, port_tx, port_ty, 1, KIND_HALF);
         for (int tx = 2; tx < 5; tx++)
           push_tile(0, tx, 1, 1, KIND_SPARSE);
         wait_idle("tiles for a release behind the port register");
@@ -2261,12 +2347,48 @@ module tile_cache_tb;
         push_window(0, 4, 64, 4, 4);
         for (int tx = 2; tx < 5; tx++)
           push_window(0, 4 * tx, 4, 4, 4);
-        push_window(0, start_x, round, 4 - start_x - round % 3, 1);
+        push_window(0, 4 * port_tx + start_x, 4 * port_ty + round % 4, 4 - start_x - round % 3, 1);
         push_release(0, 1, 0, windows_accepted + 6);
         wait_idle("release behind a window in the port register");
       end
 
       model_cases();
+
+      // RELEASE OF A TILE THAT THE OLDEST WINDOW HAS READ
+      // Window W covers tiles above tile B, and B waits at the writer for the slot of tile C,
+      // which an earlier window reads. The releases of W's tiles above B are taken before the
+      // release of C, so they must take effect once W has read those tiles, while W still waits
+      // for B. W covers one tile, three tiles and two tile rows above B in the three rounds.
+      configure_layer(0, 32, 96, 3);
+      for (int round = 0; round < 3; round++) begin
+        plan_t window;
+        int txs [$];
+        int tys [$];
+        int b_row;
+        case (round)
+          0: window = plan(0, 12, 6, 2, 4);
+          1: window = plan(0, 13, 4, 8, 8);
+          default: window = plan(0, 12, 3, 1, 8);
+        endcase
+        covered_tiles(window.x, window.y, window.width, window.height, 32, 96, txs, tys);
+        b_row = tys[tys.size() - 1];
+        push_tile(0, 3, b_row + 16, 1, KIND_HALF);
+        foreach (txs[i])
+          if (!(txs[i] == 3 && tys[i] == b_row))
+            push_tile(0, txs[i], tys[i], 1, KIND_MIXED);
+        wait_idle("tiles around a release that the oldest window has read");
+        push_window(0, 12, 4 * (b_row + 16), 4, 4, 0);
+        push_plan(window, 0);
+        foreach (txs[i])
+          if (tys[i] != b_row)
+            push_release(0, txs[i], tys[i], windows_accepted + 2);
+        push_release(0, 3, b_row + 16, windows_accepted + 2);
+        foreach (txs[i])
+          if (tys[i] == b_row)
+            push_release(0, txs[i], tys[i], windows_accepted + 2);
+        push_tile(0, 3, b_row, 1, KIND_DENSE);
+        wait_idle("release of a tile that the oldest window has read");
+      end
     endtask
 
     // MODEL CASES
@@ -2518,6 +2640,10 @@ module tile_cache_tb;
     sequences = new();
     rst_n = 1;
     ahb_hresetn = 1;
+    test_mode = 0;
+    reset_low_cycle = 0;
+    ready_cycle = -1;
+    ready_seen = 0;
     cycle = 0;
     failed = 0;
     checks_armed = 0;

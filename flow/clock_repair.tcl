@@ -1,0 +1,123 @@
+global sram_clock_pins
+set block [ord::get_db_block]
+
+# The clock port that a clock net comes from through buffers and inverters, or "" through any other cell.
+proc ungated_root {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {![string match {BUF*} $master] && ![string match {INV*} $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+}
+
+# SRAM CLOCK PINS ONTO THE REGISTER TREE
+# Each SRAM gets a buffer of its own on its clock pin. The buffer is fed from the nearest ungated tree net
+# whose arrival lies one buffer and a wire ahead of the registers' mean latency, so that the SRAM is clocked
+# with the registers around it. Arrivals are read at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set latencies {}
+foreach inst [$block getInsts] {
+    if {![string match {SDF*} [[$inst getMaster] getName]]} continue
+    set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival ne ""} { lappend latencies $arrival }
+}
+if {![llength $latencies]} { error "clock_repair: no register clock arrivals" }
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+puts [format "clock_repair: register clock latency mean %.1f ps over %d registers" $mean [llength $latencies]]
+
+set sram_lead_min 50.0
+set sram_lead_max 110.0
+set taps {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match {BUF*} $master] || ![string match {*clk*} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set root [ungated_root $output]
+    if {$root eq ""} continue
+    set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name==Y"] arrival_max_rise]
+    if {$arrival eq "" || $arrival < $mean - $sram_lead_max || $arrival > $mean - $sram_lead_min} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list $root $output $x $y $arrival]
+}
+if {![llength $taps]} { error "clock_repair: no ungated tree net arrives $sram_lead_min to $sram_lead_max ps ahead of the registers" }
+
+set buffers 0
+set sram_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach entry $sram_clock_pins {
+    lassign $entry inst_name net_name
+    set inst [$block findInst $inst_name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} { error "clock_repair: $inst_name/clk has no shape" }
+    set best ""
+    set best_distance inf
+    foreach tap $taps {
+        lassign $tap root tap_net x y arrival
+        if {$root ne $net_name} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $tap_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "clock_repair: no tap of clock $net_name for $inst_name" }
+
+    # The buffer starts on the pin, and the legalizer moves it onto the nearest free site.
+    set name "sram_clkbuf_$buffers"
+    incr buffers
+    set buffer [odb::dbInst_create $block $sram_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock_repair: %s/clk on %s, fed from %s, %.1f um away" $inst_name $name [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+foreach entry $sram_clock_pins {
+    set inst_name [lindex $entry 0]
+    set arrival [get_property [get_pins -of_objects [get_cells $inst_name] -filter "name==clk"] arrival_max_rise]
+    puts [format "clock_repair: %s/clk arrives %.1f ps, %+.1f ps from the registers' mean" $inst_name $arrival \
+        [expr {$arrival - $mean}]]
+}
+
+# PORT BUDGETS FROM THE BUILT TREE
+# The constraints are read again with the tree in place, so that port delays count from the mean clock
+# arrival at the registers.
+set ::clock_tree_built 1
+source $::env(TILE_CACHE_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# A trial run of the later stages can leave it out with TILE_CACHE_REPAIR=0.
+if {$::env(TILE_CACHE_REPAIR)} {
+    repair_timing_helper
+    detailed_placement
+    check_placement -verbose
+}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
