@@ -2,10 +2,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := placed
 
 include flow/flow.mk
+include scripts/checks.mk
+include scripts/layout_checks.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model bench runs ci-test ci-signoff ci-early narrow-config
+.PHONY: model bench runs ci-test ci-signoff ci-early signoff
 
 # PROTOCOL MODELS
 model:
@@ -25,3 +27,26 @@ ci-early: placed placed-narrow
 		--out $(SIGNOFF_OUT)/early_narrow
 
 ci-test: ci-signoff ci-flow ci-early
+
+# SIGN-OFF
+# Both outlines from a clean checkout to GDS, ECOs included, the sign-off command on each, and the project's
+# own checks on the final databases. Every step runs, and the target fails at the end if any of them failed.
+final_full := build/flow/results/asap7/tile_cache/eco
+final_narrow := build/flow_narrow/results/asap7/tile_cache/eco
+
+signoff: eco eco-narrow
+	status=0; \
+	signoff run signoff/tile_cache.toml --out $(SIGNOFF_OUT)/tile_cache || status=1; \
+	signoff run signoff/tile_cache_narrow.toml --out $(SIGNOFF_OUT)/tile_cache_narrow || status=1; \
+	for outline in $(final_full) $(final_narrow); do \
+		$(MAKE) --no-print-directory scan-shift SCAN_DB=$$outline/6_final.odb SCAN_BUILD=$$outline/scan_sim || status=1; \
+		$(MAKE) --no-print-directory clock-report CLOCK_DB=$$outline/6_final.odb SPEF=$$outline/6_final.spef \
+			LAYOUT_BUILD=$$outline/layout_checks || status=1; \
+		$(MAKE) --no-print-directory vt-share VT_DB=$$outline/6_final.odb LAYOUT_BUILD=$$outline/layout_checks || status=1; \
+	done; \
+	$(MAKE) --no-print-directory pin-compare PIN_FULL_DB=$(final_full)/6_final.odb \
+		PIN_NARROW_DB=$(final_narrow)/6_final.odb PIN_CSV=build/pin_compare.csv || status=1; \
+	FULL_DB=$(final_full)/6_final.odb NARROW_DB=$(final_narrow)/6_final.odb MAX_ROUTING_LAYER=M7 \
+		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	exit $$status

@@ -177,3 +177,16 @@ Cases found later
      - ``test=latency`` (``first_beat_cycles``), SS timing of the lookup
        paths after placement
      - bench passes (12 cycles); SS timing, see runs/
+   * - DR16
+     - Each clock gate sits at the top of its branch, so after the tree is
+       built its clock pin is about 130 ps ahead of the registers, and the
+       ICG's setup time is 80 to 130 ps at SS. Enables formed from a macro
+       read or from the bank grants (window slot entries, staging words)
+       missed by up to 430 ps on the first clock tree.
+     - high
+     - Staging words stay in place behind pointers, so the grant steers no
+       enable; header fields reach the slot and queue registers through
+       muxes; the tree is built with balanced levels. The specification
+       states the enable budget.
+     - setup after the clock tree and after routing, runs/
+     - see runs/

@@ -371,7 +371,9 @@ interface description.
 Scan
 ~~~~
 
-Every functional flop becomes a scan flop after synthesis. There are eight
+Every functional flop becomes a scan flop after synthesis, except the six
+flops of the three reset synchronizers, which need an asynchronous reset
+that no ASAP7 scan flop has. ``test_mode`` bypasses them. There are eight
 chains, seven on ``clk`` and one on ``hclk``, stitched by location after
 placement. The ASAP7 scan flop has only an inverted output, so chains invert.
 No chain ends on the first stage of a synchronizer. In the ``shift`` mode both
@@ -387,6 +389,31 @@ and both resets are held off. In ``func`` the scan ports carry no data and
 keep the budget of the neighbouring interface on their clock (375 ps and
 1.25 ns), so that no port needs an exception. The timing of test ports,
 resets and crossings is set out in doc/spec_timing.rst.
+
+Clock tree
+~~~~~~~~~~
+
+Both trees are built by the flow's tree builder with balanced levels, so a
+gated branch is as deep as a free one, and the clock wires are estimated on
+M5, where the trunks run. Each clock gate sits at the top of its branch, so
+its clock pin is early by the branch below it (about 130 ps on ``clk``) and
+its enable has that much less of the period, besides the gate's own setup
+time of 80 to 130 ps at the slow corner. Enables therefore come from flops
+through little logic.
+
+The SRAM clock pins are taken off the net before the tree is built, because
+the tree builder would balance them on a tree of their own. After the tree
+is built each SRAM gets its own buffer on its clock pin, fed from the
+nearest ungated tree net that arrives 50 to 110 ps ahead of the registers'
+mean latency, so that the SRAM is clocked with the registers around it.
+
+The targets for the tree are:
+
+- registers on port paths within 5% of the period or 30 ps of the mean
+  clock arrival, whichever is more, at every corner (46.9 ps on ``clk``),
+  since the port budgets count from that mean;
+- SRAM clock pins within 60 ps of the registers' mean latency;
+- SLVT cells at most 35% of all cells, in the tree and elsewhere.
 
 Floorplan
 ---------

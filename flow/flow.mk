@@ -7,14 +7,15 @@ narrow_build ?= $(flow_root)/build/flow_narrow
 stage_results := results/asap7/tile_cache/base
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs one step at a time: its steps stop without a message under a shared job server.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(flow_root)/flow/config.mk \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 narrow_orfs = $(orfs) OUTLINE=narrow -o $(stage_results)/1_1_yosys_canonicalize.rtlil
 openroad_batch = OMP_NUM_THREADS=$(FLOW_THREADS) openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place floorplan-narrow place-narrow placed placed-narrow routed routed-narrow \
+.PHONY: synth floorplan place floorplan-narrow place-narrow placed placed-narrow routed routed-narrow eco eco-narrow \
 	timing-report timing-report-narrow \
 	ci-flow check-flow-fails check-floorplan check-floorplan-fails flow-pictures pin-table
 
@@ -91,6 +92,24 @@ routed: placed
 
 routed-narrow: placed-narrow
 	cd $(narrow_build) && $(narrow_orfs) finish
+
+# ECO ON THE ROUTED DATABASE
+# The last timing misses are repaired on a copy of the routed database, as a variant of its own, which then
+# gets the flow's final report and GDS. The base variant keeps the routed database that make rebuilds.
+eco_results := results/asap7/tile_cache/eco
+eco_start = mkdir -p $(1)/$(eco_results) && \
+	cp $(1)/$(stage_results)/6_1_fill.odb $(1)/$(eco_results)/6_0_routed.odb && \
+	cp $(1)/$(stage_results)/6_1_fill.sdc $(1)/$(eco_results)/6_0_routed.sdc
+
+eco: routed
+	$(call eco_start,$(full_build))
+	cd $(full_build) && $(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cd $(full_build) && $(orfs) FLOW_VARIANT=eco do-6_report do-gds
+
+eco-narrow: routed-narrow
+	$(call eco_start,$(narrow_build))
+	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco do-6_report do-gds
 
 # STAGE CHECKS ON BAD INPUTS
 # Each broken input must stop the stage checks, by the rule that it breaks. The unconstrained case is the

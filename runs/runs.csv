@@ -8,3 +8,6 @@ first_placement,RTL WINDOWS=8,full,3_3 global placement,-160.3,-72.2,-6.7,7.4,,1
 first_placement,RTL WINDOWS=8,narrow,3_3 global placement,-192.0,-112.1,-6.9,7.6,,11335.0,ideal clocks; same netlist
 placement_windows4,RTL WINDOWS=4,full,3_3 global placement,-225.9,-187.9,-6.6,,,9372.0,commit c757b71 RTL; ideal clocks; 63420 cells after synthesis
 placement_windows4,RTL WINDOWS=4,narrow,3_3 global placement,-218.6,-123.7,-6.9,,,9372.0,same netlist
+placement_registered_reads,RTL d761a73,full,3_3 global placement,-46.5,-0.37,-9.8,,,,4 threads; ideal clocks; 61847 cells after synthesis (4-thread synthesis)
+placement_registered_reads,RTL d761a73,full,3_3 global placement,-54.1,-0.22,-9.8,,,9397.6,6 threads; ideal clocks; 61952 cells after synthesis
+placement_registered_reads,RTL d761a73,narrow,3_3 global placement,-61.6,-6.90,-10.4,,,9397.6,6 threads; same netlist

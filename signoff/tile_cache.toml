@@ -1,69 +1,7 @@
-include = "signoff/tile_cache.limits.toml"
-design = "design.json"
+include = ["signoff/tile_cache.limits.toml", "signoff/tile_cache_common.toml"]
 
 [files]
 synth = "build/flow/results/asap7/tile_cache/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tile_cache/base/6_final.odb"
-gds = "build/flow/results/asap7/tile_cache/base/6_final.gds"
+odb = "build/flow/results/asap7/tile_cache/eco/6_final.odb"
+gds = "build/flow/results/asap7/tile_cache/eco/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["model/fakeram7_128x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after synthesis"
-
-# TEST PORT BUDGETS
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["scan_in[7]", "scan_out[7]"]
-modes = ["func"]
-input_ns = [0.0, 1.25]
-output_ns = [0.0, 1.25]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
-
-# FUNCTIONAL PORTS IN SHIFT, AS IN FUNC
-[[timing.port]]
-name = ["wr_*", "hd_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
-
-[[timing.port]]
-name = ["rq_*", "rl_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.42]
-
-[[timing.port]]
-name = ["ahb_*"]
-modes = ["shift"]
-input_ns = [0.0, 1.25]
-output_ns = [0.0, 1.25]

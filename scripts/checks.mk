@@ -1,0 +1,54 @@
+checks_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+.PHONY: reset-sim reset-sim-fails scan-shift scan-shift-fails scan-shift-deep-clock
+
+# FOUR-STATE RESET SIMULATION
+RESET_BUILD ?= $(checks_root)/build/reset_sim
+reset_cases := $(checks_root)/tests/cases/reset_bad
+
+reset-sim:
+	$(checks_root)/scripts/reset_sim.sh $(checks_root) $(RESET_BUILD)/rtl
+
+# The copy of the RTL loses the reset of the halo output count, and hd_valid must be the output that fails.
+reset-sim-fails:
+	rm -rf $(RESET_BUILD)/bad && mkdir -p $(RESET_BUILD)/bad
+	cp -r $(checks_root)/rtl $(RESET_BUILD)/bad/rtl
+	sed -i -f $(reset_cases)/no_count_reset.sed $(RESET_BUILD)/bad/rtl/halo_output.v
+	! cmp -s $(checks_root)/rtl/halo_output.v $(RESET_BUILD)/bad/rtl/halo_output.v
+	if $(checks_root)/scripts/reset_sim.sh $(RESET_BUILD)/bad $(RESET_BUILD)/bad/sim > $(RESET_BUILD)/bad/run.log 2>&1; then \
+		echo "reset-sim passed the bad case no_count_reset"; exit 1; \
+	fi
+	grep -F 'FAIL hd_valid:' $(RESET_BUILD)/bad/run.log || { echo "no_count_reset failed for another reason"; exit 1; }
+	grep -F 'RESET SIM FAIL' $(RESET_BUILD)/bad/run.log
+
+# SCAN SHIFT SIMULATION
+SCAN_DB ?= $(checks_root)/build/flow/tile_cache_placed.odb
+SCAN_BUILD ?= $(checks_root)/build/scan_sim
+scan_cases := $(checks_root)/tests/cases/scan_bad
+
+scan-shift:
+	$(checks_root)/scripts/scan_shift.sh $(SCAN_DB) $(SCAN_BUILD)/run
+
+# A flop taken out of chain 3 must be found off every chain by the trace, and a flop of chain 3 with its scan
+# enable open must stop the shift of that chain.
+scan-shift-fails:
+	rm -rf $(SCAN_BUILD)/bad && mkdir -p $(SCAN_BUILD)/bad
+	PLACED_DB=$(SCAN_DB) BAD_DIR=$(SCAN_BUILD)/bad openroad -exit -no_init -threads 1 $(scan_cases)/make_bad.tcl
+	for case in "flop_skipped|is on no chain|SCAN SHIFT FAIL: trace" \
+		"enable_open|FAIL chain 3 (clk)|SCAN SHIFT FAIL: simulation"; do \
+		name=$$(echo "$$case" | cut -d'|' -f1); \
+		if $(checks_root)/scripts/scan_shift.sh $(SCAN_BUILD)/bad/$$name.odb $(SCAN_BUILD)/bad/$$name \
+			> $(SCAN_BUILD)/bad/$$name.log 2>&1; then \
+			echo "scan-shift passed the bad case $$name"; exit 1; \
+		fi; \
+		for text in "$$(echo "$$case" | cut -d'|' -f2)" "$$(echo "$$case" | cut -d'|' -f3)"; do \
+			grep -F "$$text" $(SCAN_BUILD)/bad/$$name.log || { echo "$$name failed for another reason"; exit 1; }; \
+		done; \
+	done
+
+# A flop of chain 3 behind 20 extra clock buffers must still shift, as after the clock tree is built.
+scan-shift-deep-clock:
+	mkdir -p $(SCAN_BUILD)/deep_clock
+	PLACED_DB=$(SCAN_DB) OUT_DIR=$(SCAN_BUILD)/deep_clock openroad -exit -no_init -threads 1 \
+		$(checks_root)/tests/cases/scan_deep_clock/make_deep_clock.tcl
+	$(checks_root)/scripts/scan_shift.sh $(SCAN_BUILD)/deep_clock/deep_clock.odb $(SCAN_BUILD)/deep_clock/run
