@@ -102,6 +102,12 @@ foreach entry $sram_clock_pins {
         [expr {$arrival - $mean}]]
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+# Chains stitched by place alone hop between branches of the tree, and each hop's skew costs hold buffers on
+# the scan input. They are stitched again now that the leaves are known.
+set ::scan_after_tree 1
+source [file join [file dirname [info script]] scan.tcl]
+
 # PORT BUDGETS FROM THE BUILT TREE
 # The constraints are read again with the tree in place, so that port delays count from the mean clock
 # arrival at the registers.
@@ -114,6 +120,9 @@ report_worst_slack -min
 # TIMING REPAIR
 # A trial run of the later stages can leave it out with TILE_CACHE_REPAIR=0.
 if {$::env(TILE_CACHE_REPAIR)} {
+    # Hold buffers take the HB delay cells too, which the platform bars with its fractional sizes. One delay
+    # cell stands for several small buffers, and the pin channels and the south band have little room.
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
     repair_timing_helper
     detailed_placement
     check_placement -verbose

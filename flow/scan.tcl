@@ -76,11 +76,29 @@ proc swap_to_scan {block db} {
     puts "Scan: $swapped flops swapped to their scan twins"
 }
 
-# STITCH AFTER GLOBAL PLACEMENT
-# Flops are ordered in a snake over bands 5.4 um tall, and each clock's order is cut into its chains. The
-# first stage of every synchronizer (stage1 in sync_2ff) is kept right before its second stage, so that no
-# chain ends on it.
-proc stitch_chains {block chain_clocks} {
+# The leaf of a flop's clock tree: the net on its clock pin and where that net's driver stands, or the flop's own
+# place where nothing drives the net yet.
+proc clock_leaf {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [list $net {*}[[$iterm getInst] getLocation]] }
+    }
+    return [list $net {*}[$inst getLocation]]
+}
+
+# Snake order over bands 5.4 um tall.
+proc snake_key {x y} {
+    set band [expr {int([ord::dbu_to_microns $y] / 5.4)}]
+    return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+# STITCH AFTER GLOBAL PLACEMENT, AGAIN AFTER THE CLOCK TREE
+# Flops are ordered in a snake over bands 5.4 um tall, and each clock's order is cut into its chains. Once the
+# tree is built (after_tree), the snake runs over the leaf buffers first and over the flops of each leaf
+# next, so that neighbours on a chain share a leaf and their clock skew needs no hold buffers. The first
+# stage of every synchronizer (stage1 in sync_2ff) is kept right before its second stage, so that no chain
+# ends on it.
+proc stitch_chains {block chain_clocks {after_tree 0}} {
     set roots [dict create]
     set second_stages [dict create]
     foreach inst [scan_flops $block] {
@@ -102,35 +120,41 @@ proc stitch_chains {block chain_clocks} {
         if {[dict exists $led $inst]} continue
         set unit [list $inst]
         if {[dict exists $followers $inst]} { lappend unit [dict get $followers $inst] }
-        lassign [$inst getLocation] x y
-        set band [expr {int([ord::dbu_to_microns $y] / 5.4)}]
-        set along [expr {$band % 2 ? -$x : $x}]
-        dict lappend units [dict get $roots $inst] [list $band $along $unit]
+        set key [snake_key {*}[$inst getLocation]]
+        if {$after_tree} {
+            lassign [clock_leaf $inst] leaf_net leaf_x leaf_y
+            set key [list {*}[snake_key $leaf_x $leaf_y] [$leaf_net getId] {*}$key]
+        }
+        dict lappend units [dict get $roots $inst] [list $key $unit]
     }
 
     set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
     foreach clock [lsort -unique $chain_clocks] {
         set indices [lsearch -all $chain_clocks $clock]
         set sorted [lsort -command {apply {{a b} {
-            set by_band [expr {[lindex $a 0] - [lindex $b 0]}]
-            expr {$by_band != 0 ? $by_band : [lindex $a 1] - [lindex $b 1]}
+            foreach left [lindex $a 0] right [lindex $b 0] {
+                if {$left != $right} { return [expr {$left < $right ? -1 : 1}] }
+            }
+            return 0
         }}} [dict get $units $clock]]
         set total 0
-        foreach entry $sorted { incr total [llength [lindex $entry 2]] }
+        foreach entry $sorted { incr total [llength [lindex $entry 1]] }
         set per_chain [expr {double($total) / [llength $indices]}]
         set filled 0
         set chain 0
         set chains [dict create]
         foreach entry $sorted {
             if {$filled >= ($chain + 1) * $per_chain && $chain < [llength $indices] - 1} { incr chain }
-            foreach inst [lindex $entry 2] { dict lappend chains $chain $inst }
-            incr filled [llength [lindex $entry 2]]
+            foreach inst [lindex $entry 1] { dict lappend chains $chain $inst }
+            incr filled [llength [lindex $entry 1]]
         }
         dict for {chain flops} $chains {
             set index [lindex $indices $chain]
             set previous [port_net $block "scan_in\[$index\]"]
             foreach inst $flops {
-                [$inst findITerm SI] connect $previous
+                set scan_input [$inst findITerm SI]
+                if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+                $scan_input connect $previous
                 set previous [[$inst findITerm QN] getNet]
                 puts $chain_file "$index [$inst getName]"
             }
@@ -141,7 +165,7 @@ proc stitch_chains {block chain_clocks} {
     close $chain_file
 }
 
-# The tie that held a scan output low is removed with its buffer.
+# The tie that held a scan output low is removed with its buffer. A flop that ended the chain before stays.
 proc connect_scan_out {block name net} {
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
@@ -149,7 +173,9 @@ proc connect_scan_out {block name net} {
         $bterm disconnect
         while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
             set driver [[lindex [$old getITerms] 0] getInst]
-            set input [expr {[string match {BUF*} [[$driver getMaster] getName]] ? [[$driver findITerm A] getNet] : "NULL"}]
+            set master [[$driver getMaster] getName]
+            if {![string match {TIE*} $master] && ![string match {BUF*} $master]} break
+            set input [expr {[string match {BUF*} $master] ? [[$driver findITerm A] getNet] : "NULL"}]
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $old
             set old $input
@@ -168,7 +194,7 @@ if {[llength [scan_flops $block]] == 0} {
         file copy -force $::committed_sdc $output_file
     }
 } else {
-    stitch_chains $block $chain_clocks
+    stitch_chains $block $chain_clocks [info exists ::scan_after_tree]
 
     # Buffers added by placement are not on the supply nets yet.
     global_connect

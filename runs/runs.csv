@@ -11,3 +11,7 @@ placement_windows4,RTL WINDOWS=4,narrow,3_3 global placement,-218.6,-123.7,-6.9,
 placement_registered_reads,RTL d761a73,full,3_3 global placement,-46.5,-0.37,-9.8,,,,4 threads; ideal clocks; 61847 cells after synthesis (4-thread synthesis)
 placement_registered_reads,RTL d761a73,full,3_3 global placement,-54.1,-0.22,-9.8,,,9397.6,6 threads; ideal clocks; 61952 cells after synthesis
 placement_registered_reads,RTL d761a73,narrow,3_3 global placement,-61.6,-6.90,-10.4,,,9397.6,6 threads; same netlist
+clock_tree,RTL d761a73,full,4_1 clock tree (chains by place),-11.2,,0.4,,,,13298 hold buffers; propagated clocks; placement parasitics
+clock_tree,RTL d761a73,full,4_1 clock tree (chains by leaf),-19.5,,-1.3,,,,2281 hold buffers; HB delay cells; hold margin 5 ps
+clock_tree,RTL d761a73,narrow,4_1 clock tree (chains by leaf),-28.6,,3.4,,,,114 hold buffers
+clock_tree,RTL d761a73,narrow,5_1 global route (adjustment 25%),,,,11 edges,,,GRT-0116 after 30 rounds
