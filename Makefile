@@ -19,7 +19,7 @@ bench runs:
 
 # CONTINUOUS INTEGRATION
 ci-signoff:
-	signoff run signoff/tile_cache.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/tile_cache.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 ci-early: placed placed-narrow
 	signoff run signoff/tile_cache.toml --early build/flow/tile_cache_placed.odb --out $(SIGNOFF_OUT)/early
@@ -29,12 +29,12 @@ ci-early: placed placed-narrow
 ci-test: ci-signoff ci-flow ci-early
 
 # SIGN-OFF
-# Both outlines from a clean checkout to GDS, ECOs included, the sign-off command on each, and the project's
+# Both outlines from a clean checkout to GDS, the sign-off command on each, and the project's
 # own checks on the final databases. Every step runs, and the target fails at the end if any of them failed.
-final_full := build/flow/results/asap7/tile_cache/eco
-final_narrow := build/flow_narrow/results/asap7/tile_cache/eco
+final_full := $(CURDIR)/build/flow/results/asap7/tile_cache/base
+final_narrow := $(CURDIR)/build/flow_narrow/results/asap7/tile_cache/base
 
-signoff: eco eco-narrow
+signoff: routed routed-narrow
 	status=0; \
 	signoff run signoff/tile_cache.toml --out $(SIGNOFF_OUT)/tile_cache || status=1; \
 	signoff run signoff/tile_cache_narrow.toml --out $(SIGNOFF_OUT)/tile_cache_narrow || status=1; \

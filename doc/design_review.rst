@@ -112,7 +112,8 @@ Findings on the plan
        both, control under the east banks, core sized from the first
        synthesis.
      - placement of both outlines, density maps and global-route overflow
-     - both outlines placed; routing not yet run
+     - narrow outline: 11 overflowing edges at the platform's 25% layer
+       adjustment, none at 20% (runs/clock_tree.rst)
    * - DR11
      - Counting clock insertion into the 375 ps output budget caps it near
        360 ps.
@@ -121,7 +122,8 @@ Findings on the plan
        registers, so only skew enters.
      - signed-off output port timing with propagated clocks, skew at port
        registers
-     - open until the routed run
+     - open: port skew after routing 59.7 ps (narrow) and 160.9 ps (full)
+       against 46.9 ps (runs/routed.rst)
 
 Cases found later
 -----------------

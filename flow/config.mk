@@ -61,4 +61,7 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 
 # GLOBAL ROUTE
+# Timing repair on global-route parasitics ran for over half an hour on the full outline and held at -86 ps,
+# so the last repair is left to the ECO stage, on extracted parasitics of the routed database.
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -16,11 +16,17 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Hold first, then setup, each against the extracted parasitics. Fill is taken out so the new cells find room.
+# Hold first, then setup, each against the extracted parasitics, with the delay cells of the clock tree stage.
+# Fill is taken out so the new cells find room.
 remove_fillers
+source [file join [file dirname [info script]] global_route.tcl]
+global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# Setup repair works on the worst tenth of the failing endpoints and stops after 600 iterations: on global-route
+# parasitics an open-ended repair ran for over half an hour without moving the worst path.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -max_iterations 600 -verbose
 detailed_placement
 check_placement -verbose
 
@@ -36,12 +42,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -start_incremental
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The repaired cells stand in full rows, so the incremental route can end with a few overflowing edges. The
+# detailed router clears them, and the routing check of the sign-off run holds it to no marker.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

@@ -17,7 +17,7 @@ openroad_batch = OMP_NUM_THREADS=$(FLOW_THREADS) openroad -exit -no_init -thread
 
 .PHONY: synth floorplan place floorplan-narrow place-narrow placed placed-narrow routed routed-narrow eco eco-narrow \
 	timing-report timing-report-narrow \
-	ci-flow check-flow-fails check-floorplan check-floorplan-fails flow-pictures pin-table
+	ci-flow check-flow-fails check-floorplan check-floorplan-fails flow-pictures routed-pictures pin-table
 
 # SYNTHESIS
 synth:
@@ -165,6 +165,13 @@ flow-pictures:
 		test -f $$placed.odb || { echo "no $$placed.odb"; exit 1; }; \
 		PLACED_DB=$$placed.odb PICTURE=$$placed QT_QPA_PLATFORM=offscreen \
 			openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(flow_root)/flow/picture.tcl || exit 1; \
+	done
+
+routed-pictures:
+	for routed in $(full_build)/$(stage_results)/6_final:routed_full $(narrow_build)/$(stage_results)/6_final:routed_narrow; do \
+		test -f $${routed%%:*}.odb || { echo "no $${routed%%:*}.odb"; exit 1; }; \
+		ROUTED_DB=$${routed%%:*}.odb PICTURE=$(flow_root)/build/$${routed##*:} QT_QPA_PLATFORM=offscreen \
+			openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(flow_root)/flow/picture_routed.tcl || exit 1; \
 	done
 
 # PIN TABLE

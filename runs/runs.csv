@@ -15,3 +15,5 @@ clock_tree,RTL d761a73,full,4_1 clock tree (chains by place),-11.2,,0.4,,,,13298
 clock_tree,RTL d761a73,full,4_1 clock tree (chains by leaf),-19.5,,-1.3,,,,2281 hold buffers; HB delay cells; hold margin 5 ps
 clock_tree,RTL d761a73,narrow,4_1 clock tree (chains by leaf),-28.6,,3.4,,,,114 hold buffers
 clock_tree,RTL d761a73,narrow,5_1 global route (adjustment 25%),,,,11 edges,,,GRT-0116 after 30 rounds
+routed,RTL d761a73,narrow,6 final (signoff run),-110.7,,-121.3,0,2,10202.2,first complete sign-off run; SIGNOFF FAIL; DRC and LVS pass; equiv fails after the clock tree stage
+routed,RTL d761a73,full,6 final (signoff run),-473.5,,-458.5,0,2,10084.7,no repair after global route; SIGNOFF FAIL; DRC and LVS pass

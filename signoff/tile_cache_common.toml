@@ -1,3 +1,6 @@
+# The block is flat and large, so every tool of the run gets four times its usual time.
+patience = 4
+
 design = "design.json"
 
 [[mode]]

@@ -12,69 +12,95 @@ The block is closed flat in ASAP7 at 937.5 ps (1066.7 MHz), about 50,000
 cells and 11 macros, and then again in an outline 5% narrower from the same
 synthesized netlist.
 
-![Placement of the full outline](runs/placement_full.png)
+![Routed narrow outline](runs/routed_narrow.png)
 
-The figures below come from commit c757b71 (RTL) with the constraints and
-configuration of the commit that carries this README. The run that gave
-each is named; runs/ keeps its record.
+The figures below come from the RTL of commit d761a73 with the flow and
+constraints of the commit that carries this README, unless a row says
+otherwise. The run that gave each is named; runs/ keeps its record. Every
+figure through an SRAM rests on the typical-only SRAM views and is an
+estimate.
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| main clock, setup at SS | 937.5 ps | WNS -225.9 ps (full), -218.6 ps (narrow) after global placement, ideal clocks | runs/placement_windows4.rst | open |
-| hold at SS and FF | 0 ps | -6.6 ps at FF before hold repair | runs/placement_windows4.rst | open (no clock tree yet) |
+| main clock, setup at SS | 937.5 ps | -110.7 ps (narrow), -473.5 ps (full, no repair after global route) | `signoff run`, runs/routed.rst | open |
+| hold at SS and FF | 0 ps | -121.3 ps (narrow), -458.5 ps (full) at SS | `signoff run`, runs/routed.rst | open |
+| setup after placement (ideal clocks) | -47 ps | -46.5 ps at 4 threads, -54.1 ps at 6 threads (full); -61.6 ps (narrow) | runs/placement_registered_reads.rst | met at 4 threads only |
 | sustained write rate | 98 beats / 100 cycles | 100.0 | `test=workload` | met |
-| sustained halo rate | 98 beats / 100 cycles | 99.65 (WINDOWS = 4) | `test=workload` | met |
-| first beat on a closed tile | 12 cycles | 11 | `test=latency` | met |
-| size | about 50,000 cells | 63,420 cells, 56,006 logic (WINDOWS = 4, the smallest setting) | synthesis, runs/placement_windows4.rst | over the plan |
-| SLVT share | 35% | 12.1% after synthesis | synthesis | met so far |
-| outline and utilization | 3:2 at 50% | 222.0 x 146.9 um die, 50.0% | floorplan check | met |
-| narrow outline | about 55.5% | 210.8 x 146.9 um die, 54.7% | floorplan check | met |
-| pins | south wide buses in lane order, east control | floorplan check passes | `make check-floorplan` | met |
-| signal layers | M1 to M7 | set in the flow; not routed yet | | open |
-| static IR drop | 2.5% per rail | not run | | open |
-| scan | full scan, 8 chains | 11,562 flops swapped, 7 chains on clk and 1 on hclk | floorplan check | stitched; shift simulation not yet written |
+| sustained halo rate | 98 beats / 100 cycles | 99.80 (WINDOWS = 4) | `test=workload` | met |
+| first beat on a closed tile | 12 cycles | 12 | `test=latency` | met, no cycle to spare |
+| size | about 50,000 cells (sign-off limit 100,000) | 61,952 cells, 55,155 logic after synthesis (WINDOWS = 4, the smallest setting) | synthesis, runs/placement_registered_reads.rst | over the plan |
+| SLVT share | 35% | 7.29% (narrow), 7.31% (full) of all cells after routing | `make vt-share` | met |
+| outline and utilization | 3:2 at 50% | 222.5 x 146.9 um die, 50.0% at placement | floorplan check | met |
+| narrow outline | about 55.5% | 211.2 x 146.9 um die, 54.7% at placement | floorplan check | met |
+| pins | south wide buses in lane order, east control, east pins follow the edge | 720 pins compared between the final databases: south, north and west unchanged, east pins moved 11.232 um in the same order | `make pin-compare`, `make check-floorplan` | met |
+| global route overflow (DR10) | none | 0 edges in both outlines at 20% layer adjustment | runs/clock_tree.rst | met |
+| signal layers | M1 to M7 | routed on M2 to M7 | routed runs | met |
+| router markers | none | 2 M4 spacing markers at the header macros in each outline; DRC 0 beyond stock rules, LVS passes | `signoff run`, runs/routed.rst | open |
+| static IR drop | 2.5% per rail | not run: the power run needs the workload on the final netlist, which fails | sign-off run | open |
+| port register skew | 5% of the period or 30 ps | 59.7 ps (narrow), 160.9 ps (full) at SS; clock slew up to 635 ps on gated write-path trees | `make clock-report` | open |
+| scan | full scan, 8 chains | 11,818 scan flops, 7 chains of 1,678 on clk and 72 on hclk, stitched again along the clock leaves | `make scan-shift` on the narrow final database | chain 3 fails the shift simulation, 7 chains pass |
+| coverage | 90% of lines and branches | 100% (1,205 lines), 100% (516 branches) | `signoff run --only coverage` | met, in CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run --only mutants` | met, 3 survivors explained in doc/testbench.rst |
 
-Sign-off has been run in part only. `signoff run signoff/tile_cache.toml
---only lock,design,bench,mutants` passes (mutants 2 of 2 items, with 3
-survivors left that the test plan explains). `signoff run --early` passes on
-both placed databases. No full sign-off run has been made, so the block is
-not signed off.
+The first complete sign-off run has been made on both routed outlines
+(`signoff run signoff/tile_cache.toml` and `signoff/tile_cache_narrow.toml`,
+every check, both modes, SS, TT and FF). Both end in SIGNOFF FAIL, so the
+block is **not signed off**. Lock, design, bench, coverage, mutants, size,
+placement, macros, grid, DRC, LVS, corners, parasitics, sdc, constrained,
+exceptions and goals pass. Every miss stands in signoff/pending with its
+figure and cause, and runs/routed.rst records the run. The most serious:
+the netlist changes in the clock tree stage (the placed database is
+equivalent to the synthesized netlist, the one after the tree is not), so
+equivalence and every gate-level bench run on the final netlist fail, and
+power and IR drop could not run.
 
 ## Open items
 
-- Setup timing at placement misses the -47 ps target by about 180 ps. The
-  cause is in the RTL: the data pipeline's bank requests are not registered
-  and reach the staging queues through the bank grants, and the window
-  slots' header check is one cycle of logic after a macro read
-  (runs/placement_windows4.rst).
-- The cell count is about 27% over the plan's 50,000 even at the smallest
-  `WINDOWS`; the write path alone takes about 20,000.
-- Clock tree, routing, GDS, power, IR drop, DRC and LVS have not been run.
-  The project's own scripts for scan shift, four-state reset simulation,
-  port-register skew and SLVT share are not written yet. The block is flat,
-  so no flat-timing script across a hierarchy is needed.
-- The release port takes one release every three cycles, not two.
-- Coverage is not in CI yet. RTL freeze has not been declared.
+- The clock tree stage changes the logic (bank 6 write data bits 117 and
+  127, 14 registers in the narrow outline). Pin swapping in that stage's
+  timing repair is the first suspect and is not yet confirmed.
+- Setup, hold, clock skew and clock slew miss after routing in both
+  outlines. The gated write-path trees run through the crowded pin
+  channels, and the ECO stage (flow/eco.tcl) crashed in its incremental
+  detailed route, so the sign-off configurations point at the routed
+  databases without it.
+- Crossing entries, and entries for the AHB bits and inputs that the design
+  does not use, are not written yet.
+- Scan chain 3 fails the shift simulation on the routed narrow database;
+  the floorplan check stops on routed databases.
+- The cell count is about 24% over the plan's 50,000 at the smallest
+  `WINDOWS`; the sign-off limit is 100,000.
+- The release port takes one release every three cycles.
+- RTL freeze has not been declared: the clock gate enable of the window
+  slot entries still takes the header match, and the routed timing asks
+  for it to come from the lookup return alone.
 
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD
 flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog, Python 3 and GNU make. `make model`
-also needs rumur (Debian package `rumur`) and a C compiler.
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make.
+`make model` also needs rumur (Debian package `rumur`) and a C compiler.
 
 ## Use
 
 | command | does |
 |---|---|
-| `make ci-test` | the test command (CI runs it with FLOW_THREADS=8, about 45 minutes from a clean checkout): `signoff run --only lock,design,bench,mutants`, the flow through global placement of both outlines with its stage checks and the floorplan check (each also shown to fail on bad inputs), and `signoff run --early` on both placed databases |
+| `make ci-test` | the test command, which CI runs as `make -j3 ci-test FLOW_THREADS=5` (about 24 minutes from a clean checkout on a loaded machine): `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement of both outlines with its stage checks and the floorplan check (each also shown to fail on bad inputs), and `signoff run --early` on both placed databases |
 | `make runs` | the twelve bench runs, quickly |
 | `make model` | the Murphi models (outside CI) |
 | `make placed placed-narrow` | synthesis and placement of both outlines |
+| `make routed routed-narrow` | clock tree, routing, fill and GDS of both outlines |
+| `make eco eco-narrow` | the ECO stage on each routed database, then its final report and GDS |
+| `make signoff` | all of the above from a clean checkout, `signoff run` on both outlines, and the project's own checks on the final databases (hours) |
+| `make scan-shift`, `make reset-sim` | scan shift through every chain of a database, four-state reset simulation of the RTL |
+| `make clock-report`, `make vt-share`, `make pin-compare` | skew and insertion at port registers and SRAM clock pins, SLVT share, pin table between the outlines |
+
+The block is flat, so there is no flat-timing script across a hierarchy.
 
 Documents: doc/spec.rst (specification), doc/interface.rst (ports,
 registers, ordering), doc/design_review.rst, doc/pin_order.rst,
 doc/spec_floorplan.rst, doc/spec_timing.rst, doc/models.rst,
-doc/testbench.rst.
+doc/testbench.rst, doc/own_checks.rst, doc/layout_checks.rst.
