@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/layout_checks.mk
+include flow/views.mk
 
 SIGNOFF_OUT := build/signoff
 

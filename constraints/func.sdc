@@ -26,7 +26,11 @@ if {![info exists ::env(TILE_CACHE_SCAN_FREE)]} {
 }
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without it (TILE_CACHE_VIEW): the timing model would count the clock
+# port's driving cell into every arc, and the integrating level sets its own drivers.
+if {![info exists ::env(TILE_CACHE_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # TILE WRITE AND HALO DATA STREAMS

@@ -54,8 +54,13 @@ foreach inst [$block getInsts] {
 }
 if {![llength $taps]} { error "clock_repair: no ungated tree net arrives $sram_lead_min to $sram_lead_max ps ahead of the registers" }
 
+# The buffer stands where the tap net comes nearest to the pin, so that the tap net gains only a short stub
+# and the buffer drives the wire to the SRAM. A buffer left on the pin hung that wire, up to 100 um, on a
+# leaf net of the tree, and the slew spread to the leaf's registers and clock gates.
 set buffers 0
-set sram_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set near_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set far_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set far_distance [ord::microns_to_dbu 40.0]
 foreach entry $sram_clock_pins {
     lassign $entry inst_name net_name
     set inst [$block findInst $inst_name]
@@ -65,29 +70,36 @@ foreach entry $sram_clock_pins {
     set best ""
     set best_distance inf
     foreach tap $taps {
-        lassign $tap root tap_net x y arrival
+        lassign $tap root tap_net
         if {$root ne $net_name} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $tap_net
-            set best_distance $distance
+        foreach iterm [$tap_net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $tap_net
+                set best_distance $distance
+                set best_x $x
+                set best_y $y
+            }
         }
     }
     if {$best eq ""} { error "clock_repair: no tap of clock $net_name for $inst_name" }
 
-    # The buffer starts on the pin, and the legalizer moves it onto the nearest free site.
+    # The legalizer moves the buffer onto the nearest free site.
     set name "sram_clkbuf_$buffers"
     incr buffers
-    set buffer [odb::dbInst_create $block $sram_master $name]
+    set master [expr {$best_distance > $far_distance ? $far_master : $near_master}]
+    set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation $best_x $best_y
     $buffer setPlacementStatus PLACED
-    puts [format "clock_repair: %s/clk on %s, fed from %s, %.1f um away" $inst_name $name [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    puts [format "clock_repair: %s/clk on %s (%s), fed from %s, %.1f um away" $inst_name $name [$master getName] \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 global_connect
 detailed_placement
@@ -107,6 +119,7 @@ foreach entry $sram_clock_pins {
 # the scan input. They are stitched again now that the leaves are known.
 set ::scan_after_tree 1
 source [file join [file dirname [info script]] scan.tcl]
+detailed_placement
 
 # PORT BUDGETS FROM THE BUILT TREE
 # The constraints are read again with the tree in place, so that port delays count from the mean clock

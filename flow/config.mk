@@ -20,6 +20,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical: only for the hand-off timing view at TT (flow/views.tcl).
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
@@ -61,7 +63,8 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 
 # GLOBAL ROUTE
-# Timing repair on global-route parasitics ran for over half an hour on the full outline and held at -86 ps,
-# so the last repair is left to the ECO stage, on extracted parasitics of the routed database.
+# Timing repair on global-route parasitics. It once ran for over half an hour on the full outline and held at
+# -86 ps, while long gated clock leaves gave up to 635 ps of clock slew; with the clock gates cloned by place
+# (clock_tree.tcl) it runs again. SKIP_INCREMENTAL_REPAIR=1 leaves it out.
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR ?= 0

@@ -153,35 +153,83 @@ proc stitch_chains {block chain_clocks {after_tree 0}} {
             set previous [port_net $block "scan_in\[$index\]"]
             foreach inst $flops {
                 set scan_input [$inst findITerm SI]
-                if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+                set old_input [$scan_input getNet]
+                if {$old_input ne "NULL"} {
+                    $scan_input disconnect
+                    prune_unloaded $old_input
+                }
                 $scan_input connect $previous
                 set previous [[$inst findITerm QN] getNet]
                 puts $chain_file "$index [$inst getName]"
             }
-            connect_scan_out $block "scan_out\[$index\]" $previous
+            connect_scan_out $block $index $previous $after_tree
             puts "Scan: chain $index on $clock has [llength $flops] flops"
         }
     }
     close $chain_file
 }
 
-# The tie that held a scan output low is removed with its buffer. A flop that ended the chain before stays.
-proc connect_scan_out {block name net} {
+# A net that has lost its last load is removed with the buffers, delay cells and tie that drove only it. A net
+# driven by any other cell (a flop's output) stays.
+proc prune_unloaded {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} return
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { return }
+        }
+        if {$driver eq ""} { odb::dbNet_destroy $net; return }
+        set master [[$driver getMaster] getName]
+        if {[string match {BUF*} $master] || [string match {HB*} $master]} {
+            set input [[$driver findITerm A] getNet]
+        } elseif {[string match {TIE*} $master]} {
+            set input "NULL"
+        } else {
+            return
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# The scan output port moves to the chain's new last flop. The tie that held it low before the first stitch goes
+# with its buffer. The net it leaves keeps its other loads under a name of its own: a net that kept the port's
+# name would be written to Verilog as the port bit itself and join two drivers. Once the tree is built
+# (buffered), the port gets a buffer of its own, as buffer_ports gives every other output.
+proc connect_scan_out {block index net {buffered 0}} {
+    set name "scan_out\[$index\]"
     set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-            set driver [[lindex [$old getITerms] 0] getInst]
-            set master [[$driver getMaster] getName]
-            if {![string match {TIE*} $master] && ![string match {BUF*} $master]} break
-            set input [expr {[string match {BUF*} $master] ? [[$driver findITerm A] getNet] : "NULL"}]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $old
-            set old $input
+        if {[$old getName] eq $name} {
+            set inner "scan_out_${index}_inner"
+            if {[$block findNet $inner] ne "NULL"} { error "scan: net $inner exists already" }
+            $old rename $inner
         }
+        prune_unloaded $old
     }
-    $bterm connect $net
+    if {!$buffered} {
+        $bterm connect $net
+        return
+    }
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer_name "scan_out_buffer_$index"
+    if {[$block findInst $buffer_name] ne "NULL"} { error "scan: instance $buffer_name exists already" }
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set port_net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    # The buffer starts on the port, and the legalizer moves it onto the nearest free site inside the core.
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
 
 if {[llength [scan_flops $block]] == 0} {

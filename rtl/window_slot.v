@@ -225,9 +225,15 @@ module window_slot (
             wire       entry_clk;
             reg [57:0] entry;
 
+            // The entry's clock is enabled by every return for its column while the column is free, hit or
+            // miss: the hit flag comes from the header compare late in the cycle and is left out of the gate's
+            // enable. A miss writes an entry whose valid bit stays clear, and no reader uses it until a hit
+            // fills it again.
+            wire       load = returned & (lookup_column == c) & (~column_busy | column_freed);
+
             clock_gate u_entry_gate (
                 .clk     (clk),
-                .enable  (fill | reset),
+                .enable  (load | reset),
                 .test_en (scan_en),
                 .gclk    (entry_clk)
             );

@@ -64,3 +64,42 @@ name = ["ahb_*"]
 modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has a field in bits 12 to 15, and ID holds 0 in bits 29 and 31, so these read bits are always 0 (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable field lies in bits 12 to 15 or 28 to 31 (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "a single-word register slave: bursts are taken as single transfers, protection is not checked, and HTRANS[1] alone tells IDLE and BUSY from NONSEQ and SEQ (interface, Registers)"
+
+# CROSSINGS
+# clk and hclk are asynchronous; the register bridge is the only crossing (specification, Clocks, resets and test).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.u_ahb_slave.request_toggle", "u_ahb_bridge.u_bridge_target.acknowledge_toggle", "u_ahb_bridge.u_bridge_target.target_ready"]
+reason = "the bridge's request and acknowledge toggles and the clk half's ready flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.u_ahb_slave.request_write", "u_ahb_bridge.u_ahb_slave.request_wdata", "u_ahb_bridge.u_ahb_slave.request_address"]
+reason = "request fields held in hclk from the request toggle until its acknowledge, and loaded in clk on the synchronized toggle's change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.u_bridge_target.response_rdata", "u_ahb_bridge.u_bridge_target.response_error"]
+reason = "response fields held in clk from the acknowledge toggle until the next request, and loaded in hclk on the synchronized acknowledge's change"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ahb_hresetn"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-flop reset synchronizer in each clock that they reset"
