@@ -48,6 +48,7 @@ signoff: routed routed-narrow
 	$(MAKE) --no-print-directory pin-compare PIN_FULL_DB=$(final_full)/6_final.odb \
 		PIN_NARROW_DB=$(final_narrow)/6_final.odb PIN_CSV=build/pin_compare.csv || status=1; \
 	FULL_DB=$(final_full)/6_final.odb NARROW_DB=$(final_narrow)/6_final.odb MAX_ROUTING_LAYER=M7 \
+		FULL_PLACED_DB=$(final_full)/3_3_place_gp.odb NARROW_PLACED_DB=$(final_narrow)/3_3_place_gp.odb \
 		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	exit $$status

@@ -9,12 +9,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts [format "eco: before, setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
-# Cells as they stand, so that the nets of every new, moved or resized cell can be found afterwards.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # REPAIR
 # Hold first, then setup, each against the extracted parasitics, with the delay cells of the clock tree stage.
 # Fill is taken out so the new cells find room.
@@ -30,31 +24,45 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -ma
 detailed_placement
 check_placement -verbose
 
-# REROUTE THE TOUCHED NETS
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+# HOLD ENDPOINTS THAT REPAIR LEFT
+# repair_timing can stop with a few hold endpoints short (RSZ-0064, seen on scan inputs). Each such endpoint
+# with setup room gets a delay cell of its own in front of it.
+set patched 0
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack eq "" || $setup_slack < 80} continue
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net $net -load_pins $pin \
+        -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+    incr patched
+}
+puts "eco: $patched hold endpoints patched with delay cells"
+detailed_placement
+check_placement -verbose
+
+# ROUTE AGAIN
+# The detailed router, started on a database that was loaded routed, routes every net that has a guide and
+# takes the old wires for obstacles (3.8 million markers in a first attempt). So the global route is ended
+# for the changed nets, every signal wire is removed, and the detailed router routes the whole block again on
+# the guides.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
     }
 }
-puts "eco: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-# The repaired cells stand in full rows, so the incremental route can end with a few overflowing edges. The
-# detailed router clears them, and the routing check of the sign-off run holds it to no marker.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco: wires of $removed nets removed"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+if {[repair_antennas]} { detailed_route {*}$route_args }
 check_antennas
 
 # FILL AND SUPPLIES

@@ -17,3 +17,7 @@ clock_tree,RTL d761a73,narrow,4_1 clock tree (chains by leaf),-28.6,,3.4,,,,114 
 clock_tree,RTL d761a73,narrow,5_1 global route (adjustment 25%),,,,11 edges,,,GRT-0116 after 30 rounds
 routed,RTL d761a73,narrow,6 final (signoff run),-110.7,,-121.3,0,2,10202.2,first complete sign-off run; SIGNOFF FAIL; DRC and LVS pass; equiv fails after the clock tree stage
 routed,RTL d761a73,full,6 final (signoff run),-473.5,,-458.5,0,2,10084.7,no repair after global route; SIGNOFF FAIL; DRC and LVS pass
+routed_second,RTL 55619d6,full,5_1 global route repair,-72.2,,-111.9,0,,,gate clones; repair after global route; GRT parasitics
+routed_second,RTL 55619d6,narrow,5_1 global route repair,-67.6,,-63.0,0,,,gate clones; repair after global route; GRT parasitics
+routed_second,RTL 55619d6,full,6 final (signoff run),-120.1,,-166.0,0,2,10469,SIGNOFF FAIL; equiv rtl power ir pass; 92.9 mW; IR 0.80%
+routed_second,RTL 55619d6,narrow,6 final (signoff run),-111.3,,-60.2,0,2,10355,SIGNOFF FAIL; equiv rtl power ir pass; 92.7 mW; IR 0.80%

@@ -133,7 +133,36 @@ proc check_outline {label outline target expected strip_west} {
 }
 
 # CHAINS
-# Each chain is traced from scan_in through SI and QN, across any buffers and inverters, to scan_out.
+# Each chain is traced from scan_in through SI and QN to scan_out. From each net the search runs through
+# buffers, inverters and hold delay cells only, breadth first, so that a functional buffer on a flop's output
+# does not lead it off the chain. Two scan inputs reached from one net are a fault.
+proc chain_step {net index} {
+    set queue [list $net]
+    set seen [dict create]
+    set found {}
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen $current]} continue
+        dict set seen $current 1
+        if {[lsearch -exact [lmap bterm [$current getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0} {
+            lappend found [list out ""]
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match {SDF*} $master] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {HB*} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            }
+        }
+    }
+    return $found
+}
+
 proc trace_chains {block} {
     set chains {}
     set on_chain [dict create]
@@ -142,27 +171,20 @@ proc trace_chains {block} {
         set flops {}
         set reached_out 0
         while {$net ne "NULL" && [llength $flops] < 100000} {
-            if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0} {
+            set steps [chain_step $net $index]
+            if {[llength $steps] > 1} {
+                fail "chain $index forks after [llength $flops] flops: [lmap step $steps {expr {[lindex $step 0] eq "out" ? "scan_out" : [[lindex $step 1] getName]}}]"
+                break
+            }
+            if {![llength $steps]} break
+            lassign [lindex $steps 0] kind inst
+            if {$kind eq "out"} {
                 set reached_out 1
                 break
             }
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                set pin [[$iterm getMTerm] getName]
-                if {[string match {SDF*} $master] && $pin eq "SI"} {
-                    lappend flops $inst
-                    dict incr on_chain $inst
-                    set next [[$inst findITerm QN] getNet]
-                    break
-                }
-                if {([string match {BUF*} $master] || [string match {INV*} $master]) && $next eq "NULL"} {
-                    set next [[$inst findITerm Y] getNet]
-                }
-            }
-            set net $next
+            lappend flops $inst
+            dict incr on_chain $inst
+            set net [[$inst findITerm QN] getNet]
         }
         if {!$reached_out} { fail "chain $index from scan_in\[$index\] does not reach scan_out\[$index\]" }
         lappend chains $flops
@@ -236,16 +258,34 @@ proc check_layers {label block max_layer} {
     }
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        foreach shape [[$net getWire] getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $limit} { fail "$label net [$net getName] is routed above M7"; break }
+        # Every path, point and rectangle of the routed wire, on the layer that the decoder stands on.
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set wire_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+            $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op ni $wire_ops} continue
+            if {[[$decoder getLayer] getRoutingLevel] > $limit} { fail "$label net [$net getName] is routed above M7"; break }
         }
     }
 }
 
+# STARTING UTILIZATION
+# The targets are starting utilizations, at placement. Where the checked database is a later one,
+# FULL_PLACED_DB and NARROW_PLACED_DB give the placed databases that the utilization is read from, and the
+# later figure is printed beside it.
+proc starting_utilization {outline label variable} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} { return $outline }
+    set placed [load_outline $::env($variable)]
+    puts [format "%s utilization %.1f%% in the checked database, %.1f%% at placement (%s)" $label \
+        [dict get $outline utilization] [dict get $placed utilization] $::env($variable)]
+    dict set outline utilization [dict get $placed utilization]
+    return $outline
+}
+
 # FULL OUTLINE
 # The east strip is the last 5% of the full die width, in both outlines.
-set full [load_outline $::env(FULL_DB)]
+set full [starting_utilization [load_outline $::env(FULL_DB)] full FULL_PLACED_DB]
 set strip_west [expr {0.95 * [dict get $full die_x]}]
 check_outline full $full 50.0 $expected $strip_west
 check_chains [dict get $full block]
@@ -258,7 +298,7 @@ foreach macro $full_macros {
 
 # NARROW OUTLINE
 if {[info exists ::env(NARROW_DB)] && $::env(NARROW_DB) ne ""} {
-    set narrow [load_outline $::env(NARROW_DB)]
+    set narrow [starting_utilization [load_outline $::env(NARROW_DB)] narrow NARROW_PLACED_DB]
     check_outline narrow $narrow 55.5 $expected $strip_west
     check_chains [dict get $narrow block]
     check_layers narrow [dict get $narrow block] $::env(MAX_ROUTING_LAYER)
