@@ -77,16 +77,17 @@ set_output_delay {*}$bus_clock -max 1250 [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_clock -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
-# rst_n is asserted asynchronously and removed through a reset synchronizer in each clock domain, and the
-# bus reset reaches the clk domain through one too. The input delays only anchor the bounds: the wire into
-# the synchronizer flops is held to one clk period after the port's budget, with no hold check.
+# rst_n is asserted asynchronously and removed through a reset synchronizer in each clock domain. The input
+# delay only anchors the bound: the wire into the synchronizer flops is held to one clk period, with no hold
+# check. The bus reset enters the clk synchronizer from its hclk register (ahb_hresetn_q), an hclk-to-clk
+# crossing bounded the same way.
 set main_reset_flops [get_cells {u_main_reset.stage* u_main_reset_hclk.stage*}]
 set bus_reset_flops [get_cells {u_ahb_reset_clk.stage*}]
 set_input_delay {*}$stream_clock 0 [get_ports rst_n]
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_n] -to $main_reset_flops
-set_max_delay [expr {1250 + 937.5}] -ignore_clock_latency -from [get_ports ahb_hresetn] -to $bus_reset_flops
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks hclk] -to $bus_reset_flops
 set_false_path -hold -from [get_ports rst_n] -to $main_reset_flops
-set_false_path -hold -from [get_ports ahb_hresetn] -to $bus_reset_flops
+set_false_path -hold -from [get_clocks hclk] -to $bus_reset_flops
 
 # REGISTER BRIDGE BETWEEN CLK AND HCLK
 # The ahb_slave half runs on hclk and the bridge_target half on clk. Toggles cross into the first stages of

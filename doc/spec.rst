@@ -352,8 +352,10 @@ stable while the toggles differ.
 
 - ``rst_n`` is asserted asynchronously and removed through a two-stage
   synchronizer in ``clk``. ``ahb_hresetn`` is the AHB bus reset, removed on
-  an ``hclk`` edge, so the ``hclk`` flops take it directly and a synchronized
-  copy goes to ``clk``. Each reset is also synchronized into the other
+  an ``hclk`` edge, so the ``hclk`` flops take it directly. A copy
+  registered in ``hclk`` (``ahb_hresetn_q``) enters a reset synchronizer in
+  ``clk``, so the ``clk`` half of the bridge enters and leaves the bus reset
+  one ``hclk`` cycle after the slave. Each reset is also synchronized into the other
   domain, so both halves of the bridge are cleared while either reset is
   asserted.
 - Every other flop resets synchronously, because ASAP7 scan flops have no

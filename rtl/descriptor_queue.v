@@ -87,7 +87,6 @@ module descriptor_queue #(
             // Lane e[0] serves entry e, so every entry is written by one lane only.
             wire lane_write = write[e % 2] & (write_entry[QUEUE_BITS*(e % 2) +: QUEUE_BITS] == e);
             wire take       = push & (tail == e);
-            wire item_clk;
             wire pixel_clk;
 
             reg [3:0]   item_lead;
@@ -103,13 +102,6 @@ module descriptor_queue #(
             reg [3:0]   item_id;
             reg [175:0] item_pixel;
 
-            clock_gate u_item_gate (
-                .clk     (clk),
-                .enable  (take | reset),
-                .test_en (scan_en),
-                .gclk    (item_clk)
-            );
-
             clock_gate u_pixel_gate (
                 .clk     (clk),
                 .enable  (lane_write | reset),
@@ -117,18 +109,21 @@ module descriptor_queue #(
                 .gclk    (pixel_clk)
             );
 
-            always @(posedge item_clk) begin
-                item_lead      <= push_lead_zeros;
-                item_pixels    <= push_pixels;
-                item_first     <= push_first_pixel;
-                item_trail     <= push_trail_zeros;
-                item_last      <= push_last;
-                item_tile_end  <= push_tile_end;
-                item_band      <= push_band;
-                item_column    <= push_column;
-                item_segment_a <= push_segment_a;
-                item_segment_b <= push_segment_b;
-                item_id        <= push_id;
+            // A plain enabled register: a clock gate's enable setup did not close at SS.
+            always @(posedge clk) begin
+                if (take | reset) begin
+                    item_lead      <= push_lead_zeros;
+                    item_pixels    <= push_pixels;
+                    item_first     <= push_first_pixel;
+                    item_trail     <= push_trail_zeros;
+                    item_last      <= push_last;
+                    item_tile_end  <= push_tile_end;
+                    item_band      <= push_band;
+                    item_column    <= push_column;
+                    item_segment_a <= push_segment_a;
+                    item_segment_b <= push_segment_b;
+                    item_id        <= push_id;
+                end
             end
 
             always @(posedge pixel_clk) begin

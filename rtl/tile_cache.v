@@ -79,9 +79,17 @@ module tile_cache #(
         .reset_out_n (main_reset_hclk_n)
     );
 
+    // The bus reset is synchronous to hclk. It is registered in hclk before the clk synchronizer, so that the
+    // crossing starts at a flop and the port is timed as an ordinary AHB input.
+    reg ahb_hresetn_q;
+
+    always @(posedge hclk) begin
+        ahb_hresetn_q <= ahb_hresetn;
+    end
+
     reset_sync u_ahb_reset_clk (
         .clk         (clk),
-        .reset_in_n  (ahb_hresetn),
+        .reset_in_n  (ahb_hresetn_q),
         .test_mode   (test_mode),
         .reset_out_n (ahb_reset_clk_n)
     );

@@ -222,24 +222,16 @@ module window_slot (
     generate
         for (c = 0; c < 3; c = c + 1) begin : g_entry
             wire       fill = found & (lookup_column == c);
-            wire       entry_clk;
             reg [57:0] entry;
 
-            // The entry's clock is enabled by every return for its column while the column is free, hit or
-            // miss: the hit flag comes from the header compare late in the cycle and is left out of the gate's
-            // enable. A miss writes an entry whose valid bit stays clear, and no reader uses it until a hit
-            // fills it again.
+            // Every return for the column loads the entry while the column is free, hit or miss, because the
+            // hit flag comes late in the cycle. A miss leaves the valid bit clear, so no reader uses the entry.
+            // A plain enabled register is used here: a clock gate's enable setup did not close at SS.
             wire       load = returned & (lookup_column == c) & (~column_busy | column_freed);
 
-            clock_gate u_entry_gate (
-                .clk     (clk),
-                .enable  (load | reset),
-                .test_en (scan_en),
-                .gclk    (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                entry <= {return_chain, return_header};
+            always @(posedge clk) begin
+                if (load | reset)
+                    entry <= {return_chain, return_header};
             end
 
             always @(posedge clk) begin

@@ -100,6 +100,6 @@ reason = "response fields held in clk from the acknowledge toggle until the next
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ahb_hresetn"]
+from = ["rst_n", "ahb_hresetn_q"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through a two-flop reset synchronizer in each clock that they reset"
+reason = "rst_n is asynchronous and released through a two-flop reset synchronizer in each clock; the bus reset is synchronous to hclk and reaches clk from its hclk register through one"
