@@ -17,6 +17,8 @@ module tile_cache_tb;
   reg   rst_n;
   reg   ahb_hresetn;
   reg   test_mode;
+  reg   rst_n_set;
+  reg   test_mode_set;
 
   // STREAM INPUTS
   reg          wr_valid;
@@ -225,6 +227,12 @@ module tile_cache_tb;
     #(0.37);
     forever #(hclk_period_ns / 2.0) hclk = ~hclk;
   end
+
+  // RESET AND TEST MODE DRIVERS
+  // Logic fed only by variables that class methods write is never re-evaluated in Verilator, so
+  // the sequences set these copies and module processes drive the ports.
+  always @(posedge rst_n_set or negedge rst_n_set) rst_n = rst_n_set;
+  always @(posedge test_mode_set or negedge test_mode_set) test_mode = test_mode_set;
 
   // MAIN RESET SEEN BY THE BENCH
   always @(negedge rst_n) begin
@@ -710,9 +718,9 @@ module tile_cache_tb;
     // RESET SEQUENCES
     task automatic main_reset(real length_ns);
       #(0.1);
-      rst_n = 0;
+      rst_n_set = 0;
       #(length_ns);
-      rst_n = 1;
+      rst_n_set = 1;
     endtask
 
     task automatic reset_both(real main_ns, int hclk_cycles);
@@ -1940,14 +1948,13 @@ module tile_cache_tb;
     endtask
 
     // A main reset in mid-traffic with test_mode high. The bypass removes the two stages of the
-    // rst_n synchronizer, so the ready outputs rise up to two clk edges sooner than after the last
-    // functional main reset. Verilator updates the bypass mux only at the next clk edge, which
-    // makes it one edge, so one or two are accepted.
+    // rst_n synchronizer, so the ready outputs rise two clk edges sooner than after the last
+    // functional main reset.
     task automatic test_mode_reset();
       longint functional_edges;
       longint bypass_edges;
       functional_edges = ready_cycle - reset_low_cycle;
-      test_mode = 1;
+      test_mode_set = 1;
       configure_layer(0, 32, 32, 3);
       set_traffic(10, 10, 10, 70);
       background_traffic(30);
@@ -1963,9 +1970,9 @@ module tile_cache_tb;
         step();
       bypass_edges = ready_cycle - reset_low_cycle;
       $display("resets: ready outputs high %0d clk edges after rst_n, %0d with test_mode", functional_edges, bypass_edges);
-      if (ready_cycle < 0 || bypass_edges >= functional_edges || bypass_edges < functional_edges - 2)
+      if (ready_cycle < 0 || bypass_edges != functional_edges - 2)
         fail($sformatf("test_mode: ready outputs high %0d edges after rst_n, %0d without test_mode", bypass_edges, functional_edges));
-      test_mode = 0;
+      test_mode_set = 0;
       set_traffic(0, 0, 0, 100);
       after_main_reset("main reset in test mode");
     endtask
@@ -2639,8 +2646,10 @@ module tile_cache_tb;
     model = new();
     sequences = new();
     rst_n = 1;
+    rst_n_set = 1;
     ahb_hresetn = 1;
     test_mode = 0;
+    test_mode_set = 0;
     reset_low_cycle = 0;
     ready_cycle = -1;
     ready_seen = 0;
