@@ -32,10 +32,12 @@ ci-test: ci-signoff ci-flow ci-early
 # SIGN-OFF
 # Both outlines from a clean checkout to GDS, the sign-off command on each, and the project's
 # own checks on the final databases. Every step runs, and the target fails at the end if any of them failed.
-final_full := $(CURDIR)/build/flow/results/asap7/tile_cache/base
-final_narrow := $(CURDIR)/build/flow_narrow/results/asap7/tile_cache/base
+final_full := $(CURDIR)/build/flow/$(eco_results)
+final_narrow := $(CURDIR)/build/flow_narrow/$(eco_results)
+placed_full := $(CURDIR)/build/flow/$(stage_results)
+placed_narrow := $(CURDIR)/build/flow_narrow/$(stage_results)
 
-signoff: routed routed-narrow
+signoff: eco eco-narrow
 	status=0; \
 	signoff run signoff/tile_cache.toml --out $(SIGNOFF_OUT)/tile_cache || status=1; \
 	signoff run signoff/tile_cache_narrow.toml --out $(SIGNOFF_OUT)/tile_cache_narrow || status=1; \
@@ -48,7 +50,7 @@ signoff: routed routed-narrow
 	$(MAKE) --no-print-directory pin-compare PIN_FULL_DB=$(final_full)/6_final.odb \
 		PIN_NARROW_DB=$(final_narrow)/6_final.odb PIN_CSV=build/pin_compare.csv || status=1; \
 	FULL_DB=$(final_full)/6_final.odb NARROW_DB=$(final_narrow)/6_final.odb MAX_ROUTING_LAYER=M7 \
-		FULL_PLACED_DB=$(final_full)/3_3_place_gp.odb NARROW_PLACED_DB=$(final_narrow)/3_3_place_gp.odb \
+		FULL_PLACED_DB=$(placed_full)/3_3_place_gp.odb NARROW_PLACED_DB=$(placed_narrow)/3_3_place_gp.odb \
 		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	exit $$status

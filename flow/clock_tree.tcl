@@ -1,6 +1,8 @@
 # CLOCK WIRE ESTIMATE
-# The tree's wires are estimated on M5, where its trunks run, not with the platform's average clock wire.
-set_wire_rc -clock -layer M5
+# The tree's wires are estimated on M3, where the router lays its leaves. Estimated on M5, the leaves behind
+# the staging and pixel-mask clock gates met the clock slew limit after the tree (58 ps at TT) and reached
+# 184 ps once routed, on 80 um and longer runs of M2 and M3.
+set_wire_rc -clock -layer M3
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder gives macros a tree of their own, balanced apart from the registers, which clocks them well

@@ -3,20 +3,33 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
+# Timing takes extracted parasitics only from a SPEF, read once for each corner.
+source [file join [file dirname [info script]] final_rc.tcl]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts [format "eco: before, setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast" \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+proc extracted_timing {stage} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/6_0_eco_$stage.spef
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    puts [format "eco: %s, setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast" $stage \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+extracted_timing before
 
 # REPAIR
-# Hold first, then setup, each against the extracted parasitics, with the delay cells of the clock tree stage.
-# Fill is taken out so the new cells find room.
+# Slew and capacitance first, then hold and setup, each against the extracted parasitics, with the delay cells
+# of the clock tree stage. Fill is taken out so the new cells find room.
 remove_fillers
 source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Setup repair works on the worst tenth of the failing endpoints and stops after 600 iterations: on global-route
 # parasitics an open-ended repair ran for over half an hour without moving the worst path.
@@ -27,9 +40,14 @@ check_placement -verbose
 # HOLD ENDPOINTS THAT REPAIR LEFT
 # repair_timing can stop with a few hold endpoints short (RSZ-0064, seen on scan inputs). Each such endpoint
 # with setup room gets a delay cell of its own in front of it.
-set patched 0
+# The endpoints are listed first: a path object dies with the first edit of the netlist.
+set hold_pins {}
 foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
+    lappend hold_pins [get_full_name [get_property $path endpoint]]
+}
+set patched 0
+foreach name $hold_pins {
+    set pin [get_pins $name]
     set setup_slack [get_property $pin slack_max]
     if {$setup_slack eq "" || $setup_slack < 80} continue
     set net [get_nets -of_objects $pin]
@@ -69,9 +87,7 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts [format "eco: after, setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast" \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+extracted_timing after
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -36,12 +36,15 @@ set row_end $x
 # HEADER AND CHAIN COLUMN
 # The header banks and the chain memory stack at the east end of the row with their pins facing east,
 # towards the control logic. The chain memory is narrower, so its pin edge is lined up with the others.
+# Each macro's lowest pin (rd_out[0]) lies 48 nm above its edge, and its M4 wire then broke the spacing to
+# the abutting macro below (two router markers at the column's pin edge): the macros stand 1.08 um apart.
 set headers [macros_of $block fakeram7_128x64]
 set chain [macros_of $block fakeram7_256x32]
 if {[llength $headers] != 2 || [llength $chain] != 1} { error "expected 2 fakeram7_128x64 and 1 fakeram7_256x32" }
-set y $north
+set stack_gap 1.08
+set y [expr {$north + $stack_gap}]
 foreach header $headers {
-    set y [expr {$y - 21.6}]
+    set y [expr {$y - $stack_gap - 21.6}]
     set column_east [place_on_sites $header $row_end $y MY $west]
 }
-place_on_sites [lindex $chain 0] [expr {$column_east - 8.36}] [expr {$y - 42.0}] MY $west
+place_on_sites [lindex $chain 0] [expr {$column_east - 8.36}] [expr {$y - $stack_gap - 42.0}] MY $west
