@@ -151,6 +151,7 @@ proc stitch_chains {block chain_clocks {after_tree 0}} {
         dict for {chain flops} $chains {
             set index [lindex $indices $chain]
             set previous [port_net $block "scan_in\[$index\]"]
+            if {$after_tree} { set previous [buffer_scan_in $block $index $previous] }
             foreach inst $flops {
                 set scan_input [$inst findITerm SI]
                 set old_input [$scan_input getNet]
@@ -215,15 +216,30 @@ proc connect_scan_out {block index net {buffered 0}} {
         $bterm connect $net
         return
     }
+    set port_net [odb::dbNet_create $block $name]
+    port_buffer $block $bterm "scan_out_buffer_$index" $net $port_net
+    $bterm connect $port_net
+}
+
+# Once the tree is built, the first flop of a chain takes its scan input through a buffer of its own, as
+# buffer_ports gives every other input. The old loads of the port's net leave it as the chain is stitched.
+proc buffer_scan_in {block index port_net} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set net_name "scan_in_${index}_buffered"
+    if {[$block findNet $net_name] ne "NULL"} { error "scan: net $net_name exists already" }
+    set net [odb::dbNet_create $block $net_name]
+    port_buffer $block $bterm "scan_in_buffer_$index" $port_net $net
+    return $net
+}
+
+# A buffer from net input to net output, started on the port: the legalizer moves it onto the nearest free
+# site inside the core.
+proc port_buffer {block bterm buffer_name input output} {
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-    set buffer_name "scan_out_buffer_$index"
     if {[$block findInst $buffer_name] ne "NULL"} { error "scan: instance $buffer_name exists already" }
     set buffer [odb::dbInst_create $block $master $buffer_name]
-    set port_net [odb::dbNet_create $block $name]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    $bterm connect $port_net
-    # The buffer starts on the port, and the legalizer moves it onto the nearest free site inside the core.
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set core [$block getCoreArea]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
