@@ -148,7 +148,8 @@ check-floorplan-fails: placed placed-narrow
 	mkdir -p $(full_build)/bad
 	PLACED_DB=$(full_build)/tile_cache_placed.odb BAD_DIR=$(full_build)/bad \
 		$(openroad_batch) $(flow_root)/tests/cases/floorplan_bad/make_bad.tcl
-	for case in "macro_flipped:is R0, not MY" "pin_moved:south pins are not in the table's order"; do \
+	for case in "macro_flipped:is R0, not MY" "pin_moved:south pins are not in the table's order" \
+		"chain_forked:forks after"; do \
 		name=$${case%%:*}; \
 		if $(subst FULL_DB=$(full_build)/tile_cache_placed.odb,FULL_DB=$(full_build)/bad/$$name.odb,$(floorplan_check)) \
 			> $(full_build)/bad/$$name.log 2>&1; then \
@@ -168,7 +169,7 @@ flow-pictures:
 	done
 
 routed-pictures:
-	for routed in $(full_build)/$(stage_results)/6_final:routed_full $(narrow_build)/$(stage_results)/6_final:routed_narrow; do \
+	for routed in $(full_build)/$(eco_results)/6_final:routed_full $(narrow_build)/$(eco_results)/6_final:routed_narrow; do \
 		test -f $${routed%%:*}.odb || { echo "no $${routed%%:*}.odb"; exit 1; }; \
 		ROUTED_DB=$${routed%%:*}.odb PICTURE=$(flow_root)/build/$${routed##*:} QT_QPA_PLATFORM=offscreen \
 			openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(flow_root)/flow/picture_routed.tcl || exit 1; \

@@ -35,3 +35,32 @@ odb::dbBox_create $pin $layer {*}$corners
 $pin setPlacementStatus PLACED
 odb::write_db $database $::env(BAD_DIR)/pin_moved.odb
 puts "moved wr_data\[0\] 50 um east"
+
+# CHAIN FORKED
+# A flop's scan output also feeds the scan input two flops down its chain.
+proc next_on_chain {inst} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[string match {SDF*} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} { return $load }
+    }
+    return ""
+}
+
+set database [load $::env(PLACED_DB)]
+set block [[$database getChip] getBlock]
+set first ""
+foreach inst [$block getInsts] {
+    if {![string match {SDF*} [[$inst getMaster] getName]]} continue
+    set second [next_on_chain $inst]
+    if {$second eq ""} continue
+    set third [next_on_chain $second]
+    if {$third ne ""} { set first $inst; break }
+}
+if {$first eq ""} { error "no three flops in a row on a chain" }
+set scan_input [$third findITerm SI]
+$scan_input disconnect
+$scan_input connect [[$first findITerm QN] getNet]
+odb::write_db $database $::env(BAD_DIR)/chain_forked.odb
+puts "[$third getName] takes its scan input from [$first getName]"
