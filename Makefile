@@ -32,12 +32,12 @@ ci-test: ci-signoff ci-flow ci-early
 # SIGN-OFF
 # Both outlines from a clean checkout to GDS, the sign-off command on each, and the project's
 # own checks on the final databases. Every step runs, and the target fails at the end if any of them failed.
-final_full := $(CURDIR)/build/flow/$(eco_results)
-final_narrow := $(CURDIR)/build/flow_narrow/$(eco_results)
+final_full := $(CURDIR)/build/flow/$(stage_results)
+final_narrow := $(CURDIR)/build/flow_narrow/$(stage_results)
 placed_full := $(CURDIR)/build/flow/$(stage_results)
 placed_narrow := $(CURDIR)/build/flow_narrow/$(stage_results)
 
-signoff: eco eco-narrow
+signoff: routed routed-narrow
 	status=0; \
 	signoff run signoff/tile_cache.toml --out $(SIGNOFF_OUT)/tile_cache || status=1; \
 	signoff run signoff/tile_cache_narrow.toml --out $(SIGNOFF_OUT)/tile_cache_narrow || status=1; \

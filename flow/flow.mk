@@ -169,7 +169,7 @@ flow-pictures:
 	done
 
 routed-pictures:
-	for routed in $(full_build)/$(eco_results)/6_final:routed_full $(narrow_build)/$(eco_results)/6_final:routed_narrow; do \
+	for routed in $(full_build)/$(stage_results)/6_final:routed_full $(narrow_build)/$(stage_results)/6_final:routed_narrow; do \
 		test -f $${routed%%:*}.odb || { echo "no $${routed%%:*}.odb"; exit 1; }; \
 		ROUTED_DB=$${routed%%:*}.odb PICTURE=$(flow_root)/build/$${routed##*:} QT_QPA_PLATFORM=offscreen \
 			openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(flow_root)/flow/picture_routed.tcl || exit 1; \
