@@ -122,8 +122,9 @@ Findings on the plan
        registers, so only skew enters.
      - signed-off output port timing with propagated clocks, skew at port
        registers
-     - open: port skew after routing 59.7 ps (narrow) and 160.9 ps (full)
-       against 46.9 ps (runs/routed.rst)
+     - open: port register skew after routing 111.3 ps (full) and
+       59.6 ps (narrow) against 46.9 ps, and setup not yet met
+       (runs/routed_third.rst)
 
 Cases found later
 -----------------

@@ -21,3 +21,9 @@ routed_second,RTL 55619d6,full,5_1 global route repair,-72.2,,-111.9,0,,,gate cl
 routed_second,RTL 55619d6,narrow,5_1 global route repair,-67.6,,-63.0,0,,,gate clones; repair after global route; GRT parasitics
 routed_second,RTL 55619d6,full,6 final (signoff run),-120.1,,-166.0,0,2,10469,SIGNOFF FAIL; equiv rtl power ir pass; 92.9 mW; IR 0.80%
 routed_second,RTL 55619d6,narrow,6 final (signoff run),-111.3,,-60.2,0,2,10355,SIGNOFF FAIL; equiv rtl power ir pass; 92.7 mW; IR 0.80%
+routed_third,RTL acf47b6,full,5_1 global route repair,-98.9,,-46.0,0,,,enabled entry registers; clock wires estimated on M3; GRT parasitics
+routed_third,RTL acf47b6,narrow,5_1 global route repair,-66.5,,5.0,0,,,enabled entry registers; clock wires estimated on M3; GRT parasitics
+routed_third,RTL acf47b6,full,6_0 ECO (own extraction),-315.1,,-3.9,0,,,ECO made setup worse; new nets without parasitics; M2 markers after reroute; not signed
+routed_third,RTL acf47b6,narrow,6_0 ECO (own extraction),-137.6,,-7.1,0,,,ECO made setup worse; not signed
+routed_third,RTL acf47b6,full,6 final (signoff run),-144.8,-135.9,-41.5,0,0,10658,SIGNOFF OPEN; routing drc lvs crossings gatesim pass; 94.4 mW; IR 0.86%
+routed_third,RTL acf47b6,narrow,6 final (signoff run),-111.6,-87.9,-22.8,0,0,10532,SIGNOFF OPEN; routing drc lvs crossings gatesim pass; 94.2 mW; IR 0.83%
