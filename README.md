@@ -15,7 +15,8 @@ synthesized netlist.
 ![Routed narrow outline](runs/routed_narrow.png)
 
 The routed figures below come from the RTL of commit acf47b6 (frozen) with
-the flow and constraints of commit 9ec7fbe (runs/routed_third.rst); earlier
+the flow of commit 5311f86, signed off with the configuration of commit
+9ec7fbe (runs/routed_third.rst); earlier
 figures name their run and RTL. Every figure through an SRAM rests on the
 typical-only SRAM views and is an estimate.
 
