@@ -9,6 +9,7 @@ module descriptor_queue #(
 
     // ITEMS FROM THE SEQUENCER
     input                         push,
+    input                         offer,           // push without the header check, at a free tail entry
     input  [3:0]                  push_lead_zeros,
     input  [2:0]                  push_pixels,
     input  [1:0]                  push_first_pixel,
@@ -87,6 +88,11 @@ module descriptor_queue #(
             // Lane e[0] serves entry e, so every entry is written by one lane only.
             wire lane_write = write[e % 2] & (write_entry[QUEUE_BITS*(e % 2) +: QUEUE_BITS] == e);
             wire take       = push & (tail == e);
+            // An offer comes only with space, when the tail entry is free, and the fields of a free entry are
+            // never read (an entry is copied to the beat state only while used). Every push is an offer, so
+            // every item taken carries its fields, and the header check reaches only used, ready and the
+            // pointers.
+            wire fill       = offer & (tail == e);
             wire pixel_clk;
 
             reg [3:0]   item_lead;
@@ -111,7 +117,7 @@ module descriptor_queue #(
 
             // A plain enabled register: a clock gate's enable setup did not close at SS.
             always @(posedge clk) begin
-                if (take | reset) begin
+                if (fill | reset) begin
                     item_lead      <= push_lead_zeros;
                     item_pixels    <= push_pixels;
                     item_first     <= push_first_pixel;

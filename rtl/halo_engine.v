@@ -235,6 +235,7 @@ module halo_engine #(
     wire [WINDOWS*8-1:0]   slot_index;
     wire [WINDOWS-1:0]     slot_waiting;
     wire [WINDOWS*3-1:0]   release_column;
+    wire [WINDOWS*3-1:0]   release_stored;
     wire [WINDOWS-1:0]     walked;
     wire                   walk_band_end;
     wire [1:0]             walk_band;
@@ -306,6 +307,7 @@ module halo_engine #(
                 .walk_band_end        (walk_band_end),
                 .walk_band            (walk_band),
                 .release_column       (release_column[3*s +: 3]),
+                .release_stored       (release_stored[3*s +: 3]),
                 .entry_valid          (entry_valid[3*s +: 3]),
                 .entry_data           (entry_data[174*s +: 174]),
                 .rel_pending          (rel_pending),
@@ -382,6 +384,7 @@ module halo_engine #(
     wire                  queue_empty;
     wire [QUEUE_BITS-1:0] queue_tail;
     wire                  push;
+    wire                  push_offer;
     wire [3:0]            push_lead_zeros;
     wire [2:0]            push_pixels;
     wire [1:0]            push_first_pixel;
@@ -438,6 +441,7 @@ module halo_engine #(
         .entry_valid         (entry_valid),
         .entry_data          (entry_data),
         .release_column      (release_column),
+        .release_stored      (release_stored),
         .walked              (walked),
         .walk_band_end       (walk_band_end),
         .walk_band           (walk_band),
@@ -448,6 +452,7 @@ module halo_engine #(
         .queue_space         (queue_space),
         .queue_tail          (queue_tail),
         .push                (push),
+        .push_offer          (push_offer),
         .push_lead_zeros     (push_lead_zeros),
         .push_pixels         (push_pixels),
         .push_first_pixel    (push_first_pixel),
@@ -517,6 +522,7 @@ module halo_engine #(
         .reset            (reset),
         .scan_en          (scan_en),
         .push             (push),
+        .offer            (push_offer),
         .push_lead_zeros  (push_lead_zeros),
         .push_pixels      (push_pixels),
         .push_first_pixel (push_first_pixel),

@@ -71,6 +71,7 @@ module line_staging (
                 .scan_en     (scan_en),
                 .push_one    (enqueue & (data_here ^ mask_here)),
                 .push_two    (enqueue & data_here & mask_here),
+                .two_here    (data_here & mask_here),
                 .mask_here   (mask_here),
                 .mask_word   (mask_entry),
                 .data_word   (data_entry),

@@ -46,6 +46,7 @@ module row_sequencer #(
     input  [WINDOWS*3-1:0]        entry_valid,
     input  [WINDOWS*174-1:0]      entry_data,
     output [WINDOWS*3-1:0]        release_column,
+    output [WINDOWS*3-1:0]        release_stored,   // release_column of pushes from a stored header
     output [WINDOWS-1:0]          walked,
     output reg                    walk_band_end,
     output reg [1:0]              walk_band,
@@ -60,6 +61,7 @@ module row_sequencer #(
     input                         queue_space,
     input  [QUEUE_BITS-1:0]       queue_tail,
     output                        push,
+    output                        push_offer,       // push without the header check: the queue's tail is free
     output [3:0]                  push_lead_zeros,
     output [2:0]                  push_pixels,
     output [1:0]                  push_first_pixel,
@@ -226,6 +228,10 @@ module row_sequencer #(
     wire push_header = loaded & queue_space & map_row & lane_ready & window_returned;
 
     assign push     = push_ready | (push_header & return_ok);
+
+    // The same two without the header check. The queue loads an item's fields at its free tail entry on every
+    // offer and counts the item on the push alone, so the header check reaches only the queue's pointers.
+    assign push_offer = push_ready | push_header;
     assign finished = push & window_end;
 
     assign lane_load = (push & map_row) ? {lane, ~lane} : 2'b00;
@@ -238,6 +244,13 @@ module row_sequencer #(
             wire end_of_band = push & map_row & band_end & current_hot[s];
 
             assign release_column[3*s +: 3] = end_of_band ? (3'b001 << column) : 3'b000;
+
+            // A column whose entry holds a header is walked with that stored header (stored_valid is set),
+            // and then push equals push_ready. For such a column this equals release_column without the
+            // header check; the slot needs the release only for a column whose entry is valid.
+            wire stored_end = push_ready & map_row & band_end & current_hot[s];
+
+            assign release_stored[3*s +: 3] = stored_end ? column_hot : 3'b000;
         end
     endgenerate
 

@@ -7,6 +7,7 @@ module staging_queue (
     // ENQUEUE
     input          push_one,
     input          push_two,      // mask word, then data word, into an empty queue
+    input          two_here,      // a mask word and a data word are offered (push_two without the room check)
     input          mask_here,     // the first word pushed is the mask word
     input  [136:0] mask_word,     // {tag, row, data}
     input  [136:0] data_word,
@@ -57,8 +58,11 @@ module staging_queue (
     wire load_0 = push_two | (push_one & ~write_pointer);
     wire load_1 = push_two | (push_one & write_pointer);
 
-    wire mask_into_0 = push_two ? ~write_pointer : mask_here;
-    wire mask_into_1 = push_two ? write_pointer : mask_here;
+    // The word multiplexers are steered by what is offered, not by what is pushed: an entry takes its word
+    // only when its load is set, and then two_here equals push_two. The room check of all eight queues thus
+    // reaches only the loads (clock gate enables), pointers and valid bits, not the 274 word multiplexers.
+    wire mask_into_0 = two_here ? ~write_pointer : mask_here;
+    wire mask_into_1 = two_here ? write_pointer : mask_here;
 
     wire entry_0_clk;
     wire entry_1_clk;

@@ -50,6 +50,7 @@ module window_slot (
     input             walk_band_end,   // and on the last row of a band
     input  [1:0]      walk_band,
     input  [2:0]      release_column,
+    input  [2:0]      release_stored,  // release_column for a column whose entry is valid, without the header check
     output reg [2:0]  entry_valid,
     output [173:0]    entry_data,
 
@@ -158,7 +159,9 @@ module window_slot (
     // The next band's header is looked up once the last row of the band is being walked. It is kept only
     // when its entry is free by then, or freed in that cycle, and looked up again otherwise.
     wire column_busy = entry_valid[lookup_column];
-    wire column_freed = release_column[lookup_column];
+    // Read only while the column's entry is valid, where release_stored equals release_column and does not
+    // wait for the header check of this cycle's return.
+    wire column_freed = release_stored[lookup_column];
     wire early = walked & walk_band_end & (walk_band + 2'd1 == lookup_band);
 
     assign want = occupied & ~lookup_done & ~queued & ~inflight & ~waiting & (~column_busy | early) & ~held;
