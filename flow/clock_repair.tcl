@@ -146,6 +146,9 @@ if {$::env(TILE_CACHE_REPAIR)} {
     # Hold buffers take the HB delay cells too, which the platform bars with its fractional sizes. One delay
     # cell stands for several small buffers, and the pin channels and the south band have little room.
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    # The command line bars every SDF cell so that synthesis maps no flop to a scan cell. Repair may size a
+    # scan flop up: SDFHx1 drove 17 fF at 215 ps of slew on the bank address paths of the fourth routed run.
+    unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
     repair_timing_helper
     legalize
     check_placement -verbose
