@@ -30,14 +30,15 @@ ci-early: placed placed-narrow
 ci-test: ci-signoff ci-flow ci-early
 
 # SIGN-OFF
-# Both outlines from a clean checkout to GDS, then the sign-off command on each and the project's own checks
-# of each final database, all four at once, each with its log in the out folder. Every step runs, and the target fails at the end if any of them failed.
-final_full := $(CURDIR)/build/flow/$(stage_results)
-final_narrow := $(CURDIR)/build/flow_narrow/$(stage_results)
+# Both outlines from a clean checkout to GDS and through the ECO stage, then the sign-off command on each and
+# the project's own checks of each ECO database, all four at once, each with its log in the out folder. Every
+# step runs, and the target fails at the end if any of them failed.
+final_full := $(CURDIR)/build/flow/$(eco_results)
+final_narrow := $(CURDIR)/build/flow_narrow/$(eco_results)
 placed_full := $(CURDIR)/build/flow/$(stage_results)
 placed_narrow := $(CURDIR)/build/flow_narrow/$(stage_results)
 
-signoff: routed routed-narrow
+signoff: eco eco-narrow
 	status=0; \
 	mkdir -p $(SIGNOFF_OUT); \
 	own_checks() { \

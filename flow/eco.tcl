@@ -14,79 +14,179 @@ proc extracted_timing {stage} {
     write_spef $spef
     read_spef -corner slow $spef
     read_spef -corner fast $spef
-    puts [format "eco: %s, setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast" $stage \
-        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
-    report_check_types -max_slew -max_capacitance -violators
+    puts [format "eco: %s, setup %.1f ps (total %.1f ns) at slow, hold %.1f ps at slow and %.1f ps at fast" $stage \
+        [sta::worst_slack -max -corner slow] [expr {[sta::total_negative_slack -max -corner slow] / 1000.0}] \
+        [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 }
 
 extracted_timing before
 
-# REPAIR
-# Slew and capacitance first, then hold and setup, each against the extracted parasitics, with the delay cells
-# of the clock tree stage. Fill is taken out so the new cells find room.
-remove_fillers
-source [file join [file dirname [info script]] global_route.tcl]
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-# Setup repair works on the worst tenth of the failing endpoints and stops after 600 iterations: on global-route
-# parasitics an open-ended repair ran for over half an hour without moving the worst path.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -max_iterations 600 -verbose
-detailed_placement
-check_placement -verbose
+# VT SWAP ON FAILING PATHS
+# ASAP7's RVT, LVT and SLVT views of a cell have the same size, pins and metal and differ only in their
+# implant layers, so a cell takes its SLVT twin without a move or a new wire, and the extracted parasitics
+# still hold. Buffers, sizes and new cells would need a reroute, which on this block left markers and nets
+# without parasitics. Most cells on the failing paths are SLVT already, and the capture flops gain the most
+# (a shorter setup time). Clock gates and tree cells keep their views, so that the tree does not change.
+set hold_margin 10.0
+set slvt_limit 0.30
 
-# HOLD ENDPOINTS THAT REPAIR LEFT
-# repair_timing can stop with a few hold endpoints short (RSZ-0064, seen on scan inputs). Each such endpoint
-# with setup room gets a delay cell of its own in front of it.
-# The endpoints are listed first: a path object dies with the first edit of the netlist.
-set hold_pins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-    lappend hold_pins [get_full_name [get_property $path endpoint]]
-}
-set patched 0
-foreach name $hold_pins {
-    set pin [get_pins $name]
-    set setup_slack [get_property $pin slack_max]
-    if {$setup_slack eq "" || $setup_slack < 80} continue
-    set net [get_nets -of_objects $pin]
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net $net -load_pins $pin \
-        -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
-    incr patched
-}
-puts "eco: $patched hold endpoints patched with delay cells"
-detailed_placement
-check_placement -verbose
-
-# ROUTE AGAIN
-# The detailed router, started on a database that was loaded routed, routes every net that has a guide and
-# takes the old wires for obstacles (3.8 million markers in a first attempt). So the global route is ended
-# for the changed nets, every signal wire is removed, and the detailed router routes the whole block again on
-# the guides.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
+proc clock_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
     }
+    return 0
 }
-puts "eco: wires of $removed nets removed"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-if {[repair_antennas]} { detailed_route {*}$route_args }
-check_antennas
+proc slvt_count {block} {
+    set count 0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        if {[string match {*_ASAP7_75t_SL} [$master getName]]} { incr count }
+    }
+    return [list $count $cells]
+}
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
+set swapped_total 0
+set kept_for_hold [dict create]
+for {set round 1} {$round <= 6} {incr round} {
+    # The cells are listed before any other timing query: a path object dies with the next search, which a
+    # hold slack or a change to the netlist starts.
+    set on_paths [dict create]
+    set endpoints 0
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20000 \
+        -endpoint_path_count 1 -slack_max 0] {
+        set start [get_property $path_end startpoint]
+        set launch [expr {[$start is_top_level_port] ? "" : [get_full_name [$start instance]]}]
+        set on_data [expr {$launch eq ""}]
+        set end_pin [$path_end pin]
+        incr endpoints
+        if {![$end_pin is_top_level_port]} { dict lappend on_paths [get_full_name [$end_pin instance]] $end_pin }
+        foreach pin [[$path_end path] pins] {
+            if {[$pin is_top_level_port]} continue
+            set name [get_full_name [$pin instance]]
+            if {!$on_data} {
+                if {$name ne $launch} continue
+                set on_data 1
+                continue
+            }
+            dict lappend on_paths $name $pin
+        }
+    }
 
+    # A cell's hold slack is the least over all its pins, so that a flop's output paths count too.
+    set candidates [dict create]
+    dict for {name pins} $on_paths {
+        set inst [[lindex $pins 0] instance]
+        set hold 1e9
+        set iterator [$inst pin_iterator]
+        while {[$iterator has_next]} {
+            set slack [get_property [$iterator next] slack_min]
+            if {[string is double -strict $slack]} { set hold [expr {min($hold, $slack)}] }
+        }
+        $iterator finish
+        dict set candidates $name [list $inst $hold]
+    }
+
+    set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    set swaps {}
+    dict for {name entry} $candidates {
+        lassign $entry inst hold
+        set db_inst [sta::sta_to_db_inst $inst]
+        set master [[$db_inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} continue
+        if {[string match {ICG*} $master] || [clock_driver $db_inst]} continue
+        if {$hold < $hold_margin} {
+            dict set kept_for_hold $name 1
+            continue
+        }
+        replace_cell $inst $twin
+        lappend swaps $inst $master
+    }
+    set swapped [expr {[llength $swaps] / 2}]
+
+    # A round that leaves the worst hold slack lower and negative is taken back whole.
+    set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    if {$hold_after < 0 && $hold_after < $hold_before - 0.05} {
+        foreach {inst master} $swaps { replace_cell $inst $master }
+        puts [format "eco: round %d taken back, hold %.1f ps after its %d swaps, %.1f ps before" $round \
+            $hold_after $swapped $hold_before]
+        break
+    }
+    incr swapped_total $swapped
+    lassign [slvt_count $block] slvt cells
+    puts [format "eco: round %d, %d cells on failing paths (%d endpoints), %d to SLVT, setup %.1f ps (total %.1f ns), SLVT %.2f%%" \
+        $round [dict size $candidates] $endpoints $swapped [sta::worst_slack -max -corner slow] \
+        [expr {[sta::total_negative_slack -max -corner slow] / 1000.0}] [expr {100.0 * $slvt / $cells}]]
+    if {$swapped == 0} break
+    if {$slvt > $slvt_limit * $cells} { error "eco: SLVT share above [expr {100 * $slvt_limit}]%" }
+}
+puts "eco: $swapped_total cells to SLVT, [dict size $kept_for_hold] kept for their hold slack"
+
+# VT SWAP ON HOLD PATHS
+# The same swap the other way: cells on failing hold paths with setup room take their RVT view, which is
+# slower, again without a move or a new wire.
+set setup_margin 30.0
+set slowed_total 0
+for {set round 1} {$round <= 4} {incr round} {
+    set on_paths [dict create]
+    foreach corner {fast slow} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max 0] {
+            set start [get_property $path_end startpoint]
+            set launch [expr {[$start is_top_level_port] ? "" : [get_full_name [$start instance]]}]
+            set on_data [expr {$launch eq ""}]
+            foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port]} continue
+                set name [get_full_name [$pin instance]]
+                if {!$on_data} {
+                    if {$name ne $launch} continue
+                    set on_data 1
+                }
+                dict set on_paths $name [$pin instance]
+            }
+        }
+    }
+
+    set setup_before [sta::worst_slack -max -corner slow]
+    set swaps {}
+    dict for {name inst} $on_paths {
+        set db_inst [sta::sta_to_db_inst $inst]
+        set master [[$db_inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_(SL|L)$} $master {_ASAP7_75t_R} twin]} continue
+        if {[string match {ICG*} $master] || [clock_driver $db_inst]} continue
+        set setup 1e9
+        set iterator [$inst pin_iterator]
+        while {[$iterator has_next]} {
+            set slack [get_property [$iterator next] slack_max]
+            if {[string is double -strict $slack]} { set setup [expr {min($setup, $slack)}] }
+        }
+        $iterator finish
+        if {$setup < $setup_margin} continue
+        lappend swaps $inst $master $twin
+    }
+    foreach {inst master twin} $swaps { replace_cell $inst $twin }
+    set slowed [expr {[llength $swaps] / 3}]
+
+    set setup_after [sta::worst_slack -max -corner slow]
+    if {$setup_after < $setup_before - 0.05} {
+        foreach {inst master twin} $swaps { replace_cell $inst $master }
+        puts [format "eco: hold round %d taken back, setup %.1f ps after its %d swaps, %.1f ps before" $round \
+            $setup_after $slowed $setup_before]
+        break
+    }
+    incr slowed_total $slowed
+    puts [format "eco: hold round %d, %d cells on failing hold paths, %d to RVT, hold %.1f ps at slow and %.1f ps at fast" \
+        $round [dict size $on_paths] $slowed [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+    if {$slowed == 0} break
+}
+puts "eco: $slowed_total cells to RVT on hold paths"
+
+# The swap leaves every wire in place, which the extraction after it shows.
 extracted_timing after
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

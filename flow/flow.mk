@@ -95,7 +95,9 @@ routed-narrow: placed-narrow
 
 # ECO ON THE ROUTED DATABASE
 # The last timing misses are repaired on a copy of the routed database, as a variant of its own, which then
-# gets the flow's final report and GDS. The base variant keeps the routed database that make rebuilds.
+# gets the flow's final report and GDS. The repair swaps cells on failing paths to their SLVT views, which
+# moves no wire (flow/eco.tcl). The base variant keeps the routed database that make rebuilds, and sign-off,
+# the own checks and the hand-off views read the ECO variant.
 eco_results := results/asap7/tile_cache/eco
 eco_start = mkdir -p $(1)/$(eco_results) && \
 	cp $(1)/$(stage_results)/6_1_fill.odb $(1)/$(eco_results)/6_0_routed.odb && \
