@@ -413,10 +413,15 @@ from the RTL as it stands, so the RTL of each row below is its own.
      - 29 of 30 (2 proved equivalent)
      - 18 of 20
      - 3
-   * - the same bench and the RTL of this commit
+   * - the same bench and the RTL of commit d761a73
      - 29 of 30 (2 proved equivalent)
      - 18 of 20
      - 3
+   * - the same bench and the RTL of commit 59813a9 (header check and
+       staging room check off the word enables)
+     - 29 of 30 (2 proved equivalent)
+     - 18 of 20
+     - 3, the same three
 
 The slot sweep in ``test=writing`` and the low-slot deadlock in
 ``test=exhaustion`` were added for survivors of an earlier draw that touched

@@ -31,3 +31,7 @@ routed_fourth,RTL 276dacc,full,5_1 global route (after repair),-65.6,,5.1,0,,,cl
 routed_fourth,RTL 276dacc,full,6 final (signoff run),-131.5,-61.6,-8.0,0,0,10532,SIGNOFF OPEN; port skew 39.7 ps met; removal met; clock slew 97.0 ps; 95.2 mW; IR 0.83%
 routed_fourth,RTL 276dacc,narrow,5_1 global route (after repair),-109.9,,5.0,0,,,tree stage legalized again with a 100 x 60 um reach (f482ef6)
 routed_fourth,RTL 276dacc,narrow,6 final (signoff run),-135.1,-135.6,-5.3,0,0,10472,SIGNOFF OPEN; port skew 44.4 ps met; removal met; clock slew 65.2 ps; 95.0 mW; IR 0.83%
+routed_fifth,RTL 276dacc,full,5_1 global route (after repair),-65.6,,,0,,,one make signoff from a clean clone of 008600c
+routed_fifth,RTL 276dacc,full,6 final (signoff run),-131.5,-61.6,-8.0,0,0,10532,SIGNOFF OPEN; lock pass; same figures as routed_fourth
+routed_fifth,RTL 276dacc,narrow,5_1 global route (after repair),-95.0,,,0,,,tree stage legalized in one pass with the longer reach
+routed_fifth,RTL 276dacc,narrow,6 final (signoff run),-116.8,-97.4,-8.2,0,0,10509,SIGNOFF OPEN; port skew 91.2 ps (segments[11]); clock slew met 50.0 ps; own clock report fails
