@@ -3,23 +3,21 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-# Timing takes extracted parasitics only from a SPEF, read once for each corner.
+# Timing takes the routed database's own extraction (the final report's SPEF), read once for each corner.
+# The extraction is run again only after the database is written: the extractor reorders the wires it reads,
+# and a database written after it lost M2 shapes in its GDS.
 source [file join [file dirname [info script]] final_rc.tcl]
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
 
-proc extracted_timing {stage} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/6_0_eco_$stage.spef
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+proc report_timing_state {stage} {
     puts [format "eco: %s, setup %.1f ps (total %.1f ns) at slow, hold %.1f ps at slow and %.1f ps at fast" $stage \
         [sta::worst_slack -max -corner slow] [expr {[sta::total_negative_slack -max -corner slow] / 1000.0}] \
         [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 }
 
-extracted_timing before
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_routed.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_0_routed.spef
+report_timing_state before
 
 # VT SWAP ON FAILING PATHS
 # ASAP7's RVT, LVT and SLVT views of a cell have the same size, pins and metal and differ only in their
@@ -186,8 +184,13 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: $slowed_total cells to RVT on hold paths"
 
-# The swap leaves every wire in place, which the extraction after it shows.
-extracted_timing after
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# The swap leaves every wire in place, which an extraction after it shows.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_after.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco_after.spef
+report_timing_state after

@@ -101,7 +101,8 @@ routed-narrow: placed-narrow
 eco_results := results/asap7/tile_cache/eco
 eco_start = mkdir -p $(1)/$(eco_results) && \
 	cp $(1)/$(stage_results)/6_1_fill.odb $(1)/$(eco_results)/6_0_routed.odb && \
-	cp $(1)/$(stage_results)/6_1_fill.sdc $(1)/$(eco_results)/6_0_routed.sdc
+	cp $(1)/$(stage_results)/6_1_fill.sdc $(1)/$(eco_results)/6_0_routed.sdc && \
+	cp $(1)/$(stage_results)/6_final.spef $(1)/$(eco_results)/6_0_routed.spef
 
 eco: routed
 	$(call eco_start,$(full_build))
