@@ -103,7 +103,8 @@ Findings on the plan
      - Every clock gate is open while its domain is in reset.
      - four-state reset simulation, ``test=resets`` (main reset alone in
        mid-traffic, then every register checked)
-     - bench passes; four-state simulation not yet run
+     - bench passes; the four-state reset simulation passes (7 controls,
+       runs/routed_sixth.rst)
    * - DR10
      - The narrow core leaves about 1,630 um2 east of the bank row for
        about 1,820 um2 of control, and the band reaches 75 to 85% density.
@@ -122,9 +123,10 @@ Findings on the plan
        registers, so only skew enters.
      - signed-off output port timing with propagated clocks, skew at port
        registers
-     - open: port register skew after routing is met, 39.7 ps (full)
-       and 44.4 ps (narrow) against 46.9 ps, but setup is not yet met
-       (runs/routed_fourth.rst)
+     - open: port register skew after routing is met in the full
+       outline (44.9 ps against 46.9 ps) and missed in the narrow one
+       (57.9 ps on 14 port registers), and setup is not yet met
+       (runs/routed_sixth.rst)
 
 Cases found later
 -----------------

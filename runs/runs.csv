@@ -35,3 +35,7 @@ routed_fifth,RTL 276dacc,full,5_1 global route (after repair),-65.6,,,0,,,one ma
 routed_fifth,RTL 276dacc,full,6 final (signoff run),-131.5,-61.6,-8.0,0,0,10532,SIGNOFF OPEN; lock pass; same figures as routed_fourth
 routed_fifth,RTL 276dacc,narrow,5_1 global route (after repair),-95.0,,,0,,,tree stage legalized in one pass with the longer reach
 routed_fifth,RTL 276dacc,narrow,6 final (signoff run),-116.8,-97.4,-8.2,0,0,10509,SIGNOFF OPEN; port skew 91.2 ps (segments[11]); clock slew met 50.0 ps; own clock report fails
+routed_sixth,RTL 59813a9,full,5_1 global route (after repair),0.6,,5.0,0,,,word enables off the late checks; scan flops may size up
+routed_sixth,RTL 59813a9,full,6 eco (signoff run),-63.1,-2.6,-7.1,0,0,10500,SIGNOFF OPEN; VT-swap ECO (358 cells to SLVT); port skew 44.9 ps met; clock slew 62.7 ps
+routed_sixth,RTL 59813a9,narrow,5_1 global route (after repair),-23.2,,5.0,0,,,tree stage legalized in one pass
+routed_sixth,RTL 59813a9,narrow,6 eco (signoff run),-57.9,-17.4,-18.3,0,0,10396,SIGNOFF OPEN; port skew 57.9 ps; clock slew 134.5 ps; own clock report fails

@@ -14,67 +14,73 @@ synthesized netlist.
 
 ![Routed narrow outline](runs/routed_narrow.png)
 
-The routed figures below come from the fourth run (runs/routed_fourth.rst):
-the RTL of commit 276dacc (frozen at acf47b6, with one later change for a
-sign-off report), the flow and sign-off configuration of commit 4fabc4f, and
-for the narrow outline's tree stage and the stages after it commit f482ef6.
-Earlier figures name their run and RTL. Every figure through an SRAM rests on the
-typical-only SRAM views and is an estimate.
+The routed figures below come from the sixth run (runs/routed_sixth.rst):
+the RTL of commit 59813a9 (frozen at acf47b6, with two later changes for
+sign-off reports), the flow of commit d7c9874 and the ECO stage of commit
+bd251dc, signed off on the ECO databases. The last run that was one
+uninterrupted `make signoff` from a clean checkout is the fifth
+(runs/routed_fifth.rst, commit 008600c). Earlier figures name their run and
+RTL. Every figure through an SRAM rests on the typical-only SRAM views and
+is an estimate.
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| main clock, setup at SS | 937.5 ps | -131.5 ps (full), -135.1 ps (narrow): staging write selects and words, window-slot registers behind the header read | `signoff run`, runs/routed_fourth.rst | open |
-| hold at SS and FF | 0 ps | -8.0 / -6.2 ps (full, 6 and 5 endpoints), met at SS, -5.3 ps at FF (20 endpoints) (narrow); shift-mode removal met in both | `signoff run`, runs/routed_fourth.rst | open |
-| setup after placement (ideal clocks) | -47 ps | -46.5 ps at 4 threads, -54.1 ps at 6 threads (full); -61.6 ps (narrow) | runs/placement_registered_reads.rst | met at 4 threads only |
+| main clock, setup at SS | 937.5 ps | -63.1 ps (full, 300 endpoints), -57.9 ps (narrow, 900 endpoints): bank address paths over one long wire, the lookup's in-flight state (fifth run: -131.5 and -116.8 ps) | `signoff run`, runs/routed_sixth.rst | open |
+| hold at SS and FF | 0 ps | -7.1 ps at FF on 1 scan input (full); -18.3 ps at SS and -8.2 ps at FF on 2 and 4 endpoints (narrow); shift-mode removal met | `signoff run`, runs/routed_sixth.rst | open |
+| setup after placement (ideal clocks) | -47 ps | -46.5 ps at 4 threads, -54.1 ps at 6 threads (full); -61.6 ps (narrow), on the RTL of acf47b6 | runs/placement_registered_reads.rst | met at 4 threads only |
 | sustained write rate | 98 beats / 100 cycles | 100.0 | `test=workload` | met |
 | sustained halo rate | 98 beats / 100 cycles | 99.80 (WINDOWS = 4) | `test=workload` | met |
 | first beat on a closed tile | 12 cycles | 12 | `test=latency` | met, no cycle to spare |
-| size | about 50,000 cells (sign-off limit 100,000) | 64,000 cells after synthesis, 56,931 logic cells (WINDOWS = 4, the smallest setting) | `signoff run` (size), runs/routed_fourth.rst | over the plan |
-| SLVT share | 35% | 8.32% (full), 9.01% (narrow) of all cells after routing | `make vt-share`, runs/routed_fourth.rst | met |
-| outline and utilization | 3:2 at 50% | 218.6 x 151.2 um die, 50.0% at placement, 55.0% routed | floorplan check on the routed databases, runs/routed_fourth.rst | met |
-| narrow outline | about 55.5% | 207.4 x 151.2 um die, 54.5% at placement, 59.8% routed | floorplan check on the routed databases, runs/routed_fourth.rst | met |
-| pins | south wide buses in lane order, east control, east pins follow the edge | 720 pins compared; south, north and west unchanged, east pins on the new edge in the same order | `make pin-compare`, floorplan check, runs/routed_fourth.rst | met |
-| global route overflow (DR10) | none | 0 edges in both outlines at 20% layer adjustment | runs/clock_tree.rst | met |
+| size | about 50,000 cells (sign-off limit 100,000) | 63,932 cells after synthesis, 56,984 logic cells (WINDOWS = 4, the smallest setting) | `signoff run` (size), runs/routed_sixth.rst | over the plan |
+| SLVT share | 35% | 8.89% (full), 10.10% (narrow) of all cells after the ECO stage | `make vt-share`, runs/routed_sixth.rst | met |
+| outline and utilization | 3:2 at 50% | 218.6 x 151.2 um die, 49.9% at placement, 54.8% routed | floorplan check, runs/routed_sixth.rst | met |
+| narrow outline | about 55.5% | 207.4 x 151.2 um die, 54.3% at placement, 59.4% routed | floorplan check, runs/routed_sixth.rst | met |
+| pins | south wide buses in lane order, east control, east pins follow the edge | 720 pins compared; south, north and west unchanged, east pins on the new edge in the same order | `make pin-compare`, floorplan check, runs/routed_sixth.rst | met |
+| global route overflow (DR10) | none | 0 edges in both outlines at 20% layer adjustment | runs/routed_sixth.rst | met |
 | signal layers | M1 to M7 | routed on M2 to M7 | routed runs | met |
-| router markers | none | 0 in both outlines; DRC and LVS pass | `signoff run`, runs/routed_fourth.rst | met |
-| static IR drop | 2.5% per rail | 0.83% (full), 0.83% (narrow); power 95.2 mW (full), 95.0 mW (narrow), estimates | `signoff run`, runs/routed_fourth.rst | met |
-| equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass in both outlines | `signoff run`, runs/routed_fourth.rst | met |
-| port register skew | 5% of the period or 30 ps (46.9 ps) | 39.7 ps (full), 44.4 ps (narrow) at SS after routing (own clock report 37.6 and 40.8 ps) | `signoff run`, `make clock-report`, runs/routed_fourth.rst | met |
-| clock pin slew at TT | 60 ps | 97.0 ps (full, 9 pins over), 65.2 ps (1 pin over) (narrow) | `signoff run`, runs/routed_fourth.rst | open |
-| scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain of both routed databases | `make scan-shift`, floorplan check | met |
-| coverage | 90% of lines and branches | 100% (1,210 lines), 100% (522 branches) | `signoff run`, runs/routed_fourth.rst | met, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run`, runs/routed_fourth.rst | met, 3 survivors explained in doc/testbench.rst |
+| router markers | none | 0 in both outlines; routing, DRC and LVS pass on the ECO databases | `signoff run`, runs/routed_sixth.rst | met |
+| static IR drop | 2.5% per rail | 0.83% (full), 0.83% (narrow); power 95.1 mW in both, estimates | `signoff run`, runs/routed_sixth.rst | met |
+| equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass in both outlines | `signoff run`, runs/routed_sixth.rst | met |
+| port register skew | 5% of the period or 30 ps (46.9 ps) | 44.9 ps (full), 57.9 ps on 14 of 884 port registers (narrow) at SS after routing (own clock report: passes, and 65.1 ps on `port_settled`) | `signoff run`, `make clock-report`, runs/routed_sixth.rst | met (full), open (narrow) |
+| clock pin slew at TT | 60 ps | 62.7 ps on 1 pin (full), 134.5 ps on 4 pins (narrow) | `signoff run`, runs/routed_sixth.rst | open |
+| scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain of both ECO databases | `make scan-shift`, floorplan check | met |
+| coverage | 90% of lines and branches | 100% (1,211 lines), 100% (524 branches) | `signoff run`, runs/routed_sixth.rst | met, in CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run`, runs/routed_sixth.rst | met, 3 survivors explained in doc/testbench.rst |
 
-The fourth sign-off run (runs/routed_fourth.rst: `signoff run` on both
-routed outlines, every check, both modes, SS, TT and FF) ends in SIGNOFF OPEN in both outlines. Every miss stands in signoff/pending with its figure and cause. Design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, macros, grid, routing, DRC, LVS, power, IR, corners, parasitics, sdc, constrained, exceptions and goals pass. The lock check reads the locked limits beside the checkout and had none in the clone, so it printed N/A there; `signoff lock` passes in the working checkout.
+The sixth sign-off run (`signoff run` on both ECO databases, every check,
+both modes, SS, TT and FF) ends in SIGNOFF OPEN in both outlines, with
+slack, clocks, electrical and record open and every miss in signoff/pending
+with its figure and cause. The fifth run, one uninterrupted `make signoff`
+from a clean clone beside the locked limits, also ended in SIGNOFF OPEN in
+both outlines with lock passed (runs/routed_fifth.rst).
 The block is **not signed off**.
-`make signoff` from a clean clone built the full outline but stopped in the
-narrow outline's tree stage (`DPL-0036`). The narrow outline went on from
-that stage with the fix of commit f482ef6, and the rest of the recipe ran by
-hand with the same commands. One uninterrupted `make signoff` is still to
-be run.
 
 ## Open items
 
-- Setup misses by 132 ps (full) and 135 ps (narrow) at SS. The full outline's
-  worst paths run through the staging write select. One cloned buffer on
-  that select takes 297 ps, and its nets carry the signal slew misses.
-  The narrow outline's worst paths run from the header read to the
-  window-slot registers.
-- Hold misses of up to 8 ps on 6 endpoints (full) and up to 5 ps on 20 endpoints at FF (narrow).
-- Clock slew at TT: 97.0 ps on 9 pins of one leaf (full), 65.2 ps on 1 pin (narrow).
-- Signal slew over the 320 ps limit at SS: 482 pins (full), 195 (narrow). A
-  20% repair margin made the full outline's legalization fail, and it was
-  taken out (runs/routed_fourth.rst).
-- The ECO stage (`make eco`) makes timing worse, because the nets that it
-  adds get no parasitics, and its reroute leaves M2 markers. Sign-off
-  therefore reads the routed database. Three later trials (sizing only with
-  an incremental reroute, a VT swap by `repair_timing`, and a scripted SLVT
-  swap) did not give a usable stage (runs/routed_fourth.rst).
-- The staging queues are the densest part of the core. The narrow outline
-  needed a longer legalization reach in the tree stage.
+- Setup misses by 63 ps (full) and 58 ps (narrow) at SS. The full outline's
+  worst paths are the data bank address paths from the descriptor queue,
+  whose last inverter drives the macro pin over a 64 fF net. Global route
+  saw +0.6 ps (full) and -23.2 ps (narrow) after repair, so the routed
+  wires add about 40 to 60 ps that the repair does not see.
+- Hold misses of up to 7 ps (full, 1 endpoint at FF) and 18 ps (narrow, 2
+  endpoints at SS) after routing. The ECO stage's RVT swap found no more
+  cells with setup room on those paths.
+- Port register skew in the narrow outline: 57.9 ps on 14 of 884 port
+  registers, against 44.9 ps (met) in the full one.
+- Clock slew at TT: 62.7 ps on 1 pin (full), 134.5 ps on 4 pins of one
+  pixel-mask leaf (narrow).
+- Signal slew over the 320 ps limit at SS: 295 pins (full), 330 (narrow),
+  on long nets such as the bank address drivers. A 20% repair margin made
+  the full outline's legalization fail in the fourth run.
+- The main reset fan-out to the clock gate enables was the narrow outline's
+  worst path in the fifth run (-116.8 ps). A registered copy of the reset
+  near each unit would cut it, at one more cycle of reset; it is not built.
+- The ECO stage swaps VT views only (no buffers or sizes), so it moves
+  setup by a few picoseconds where the failing paths are SLVT already.
+- `make signoff` needs about 35 GB at its peak (two sign-off runs side by
+  side). A detailed route beside it was killed by the kernel for memory.
 - The cell count is about 28% over the plan's 50,000 at the smallest
   `WINDOWS`. The sign-off limit is 100,000.
 - The release port takes one release every three cycles.
@@ -83,7 +89,10 @@ be run.
 
 The RTL is frozen at commit acf47b6. A later RTL change needs a reason from
 a report, a review or a failing test, given in its commit message and in
-runs/.
+runs/. Two have been made, each for a sign-off report: 276dacc (the clk
+bus reset synchronizer takes the port in test mode, runs/routed_fourth.rst)
+and 59813a9 (the header check and the staging room check leave the word
+registers' enables, runs/routed_sixth.rst).
 
 ## Tools
 
@@ -101,9 +110,9 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make model` | the Murphi models (outside CI) |
 | `make placed placed-narrow` | synthesis and placement of both outlines |
 | `make routed routed-narrow` | clock tree, routing, fill and GDS of both outlines |
-| `make eco eco-narrow` | the ECO stage on each routed database, then its final report and GDS (a trial: its database is not yet better than the routed one, runs/routed_third.rst) |
-| `make views views-narrow` | hand-off views in build/views/: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, both SDCs (built on the fourth run's routed databases of both outlines) |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` on both outlines and the project's own checks of both final databases side by side (about three hours at `-j2 FLOW_THREADS=6`) |
+| `make eco eco-narrow` | the ECO stage on each routed database (VT swap on failing paths, no wire moved), then its final report and GDS; sign-off, the own checks and the views read its database |
+| `make views views-narrow` | hand-off views in build/views/ from the ECO databases: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, both SDCs (last built on the fourth run's routed databases, before the ECO stage fed them) |
+| `make signoff` | both outlines from a clean checkout through the ECO stage, then `signoff run` on both and the project's own checks of both ECO databases side by side (about three hours at `-j2 FLOW_THREADS=6`, and about 35 GB at the sign-off peak) |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain of a database, four-state reset simulation of the RTL |
 | `make clock-report`, `make vt-share`, `make pin-compare` | skew and insertion at port registers and SRAM clock pins, SLVT share, pin table between the outlines |
 
