@@ -138,7 +138,9 @@ well as its reroute. That was not checked.
 Sign-off
 --------
 
-``signoff run`` on the ECO databases ends in SIGNOFF OPEN in both outlines,
+These figures come from the second ``make -j2 signoff``, with the ECO stage
+of commit bd251dc, on the same routed databases. ``signoff run`` on the ECO
+databases ends in SIGNOFF OPEN in both outlines,
 with 24 checks passed in each and slack, clocks, electrical and record open.
 LVS, DRC and routing pass. Lock printed N/A in this clone.
 
