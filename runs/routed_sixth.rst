@@ -190,8 +190,15 @@ SS). SLVT share is 8.89% (full) and 10.10% (narrow). The pin comparison,
 the floorplan check (49.9% and 54.3% at placement, 54.8% and 59.4% routed)
 and the reset simulation pass.
 
+Hand-off views
+--------------
+
+``make -j2 views views-narrow`` at commit 0dff0b4 ran the ECO stage again
+and built the views of both outlines from the ECO databases: GDS, abstract
+LEF, Liberty at SS, TT and FF (one OpenROAD session each), netlist, SPEF and
+both SDCs.
+
 Not run
 -------
 
-The hand-off views were not rebuilt from these databases, and this run
-was not one ``make signoff`` from a clean checkout (see above).
+This run was not one ``make signoff`` from a clean checkout (see above).

@@ -111,7 +111,7 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make placed placed-narrow` | synthesis and placement of both outlines |
 | `make routed routed-narrow` | clock tree, routing, fill and GDS of both outlines |
 | `make eco eco-narrow` | the ECO stage on each routed database (VT swap on failing paths, no wire moved), then its final report and GDS; sign-off, the own checks and the views read its database |
-| `make views views-narrow` | hand-off views in build/views/ from the ECO databases: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, both SDCs (last built on the fourth run's routed databases, before the ECO stage fed them) |
+| `make views views-narrow` | hand-off views in build/views/ from the ECO databases: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, both SDCs (built from the sixth run's ECO databases of both outlines, commit 0dff0b4) |
 | `make signoff` | both outlines from a clean checkout through the ECO stage, then `signoff run` on both and the project's own checks of both ECO databases side by side (about three hours at `-j2 FLOW_THREADS=6`, and about 35 GB at the sign-off peak) |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain of a database, four-state reset simulation of the RTL |
 | `make clock-report`, `make vt-share`, `make pin-compare` | skew and insertion at port registers and SRAM clock pins, SLVT share, pin table between the outlines |
