@@ -184,98 +184,15 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: $slowed_total cells to RVT on hold paths"
 
-# REPAIR ON THE ROUTED DATABASE
-# What the swaps leave (slew, capacitance, setup and hold) is repaired by sizing and buffering, as at global
-# route, and the block is routed again. The estimates are made first and the extraction is read over
-# them, so that every net the repair leaves alone keeps its extracted parasitics, and only the nets that it
-# makes or changes are estimated. They are estimated from placement, and the global route follows the repair:
-# estimates from the global route, or an incremental global route during the repair, stopped the narrow
-# outline's repair on nets whose routes no longer reached their pins (RSZ-0074, GRT-0703).
-source [file join [file dirname [info script]] global_route.tcl]
-set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
-estimate_parasitics -placement
-read_spef -corner slow $::env(RESULTS_DIR)/6_0_routed.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_0_routed.spef
-report_timing_state "repair start"
-
-# Each cell's master and place before the repair, to count the changes.
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-set slew_margin 10
-set setup_margin 5.0
-set hold_margin 5.0
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-report_timing_state "after repair_design"
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-report_timing_state "after setup repair"
-repair_timing -hold -hold_margin $hold_margin
-report_timing_state "after hold repair"
-detailed_placement
-
-# DETAILED ROUTE FROM THE REPAIRED GLOBAL ROUTE
-# Every signal net loses its old wire, and the block gets a new global route and its signal nets are routed
-# again in full. The clock tree keeps its wires: routed again with the signals, it moved hold to -238 ps at SS
-# in the full outline. Routing only the changed nets and their neighbours stopped in both outlines on a scan
-# enable pin that the repair had not touched (DRT-1231, a fault of the router), and the full route that
-# followed in the same session kept 1,003 markers to its last iteration (runs/eco_repair.rst).
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} { dict set changed_cells $name 1 }
-}
-
-# A clock net keeps its wire unless the legalizer moved or the repair resized a cell on it.
-set unwired 0
-set clock_unwired 0
-foreach net [$block getNets] {
-    set type [$net getSigType]
-    if {$type ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    if {$type eq "CLOCK"} {
-        set moved 0
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set moved 1 }
-        }
-        if {!$moved} continue
-        incr clock_unwired
-    }
-    odb::dbWire_destroy $wire
-    incr unwired
-}
-puts "eco: [dict size $changed_cells] cells added, resized or moved, $unwired nets routed again, $clock_unwired of them clock nets"
-
-set access_args {}
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-pin_access {*}$access_args
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-foreach {variable flag} {OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""} { lappend route_args $flag $::env($variable) }
-}
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-if {![design_is_routed]} { error "eco: the design has unrouted nets" }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
+# NO REPAIR AFTER THE SWAPS
+# Sizing and buffering on the routed database, with the block routed again from a new global route, reached
+# -11.6 ps on its estimates in the full outline and -55.1 ps once the new wires were extracted, against -24.0 ps
+# after the swaps alone (runs/eco_repair.rst). Routing only the changed nets stops in OpenROAD's router
+# (DRT-1231). The stage therefore keeps every wire.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Extraction of the new wires, for the stage's own figures. The final report extracts again for sign-off.
+# The swaps leave every wire in place, which an extraction after them shows.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
