@@ -79,9 +79,42 @@ balance. The full outline's worst hold path is a staging word's scan input
 (``g_bank[2].u_queue.entry_1[55]`` to ``entry_0[56]/SI``) whose capture clock arrives at 845.8 ps
 against the launch's 516.3 ps, behind the gated staging clocks that runs/correlation.rst found detoured. The stage now keeps the clock tree's
 wires and clears a clock net only where the legalizer moved or the repair resized a cell on it (commit
-35c818b). That form was started on the seventh run's databases. It repaired as before and cleared 66,945
-nets (full) and 66,488 (narrow), 91 of them clock nets on a moved or resized cell in each, and its detailed
-route had not finished when these notes were written.
+35c818b). We ran that form on the seventh run's databases. It repaired as before and cleared 66,945 nets (full)
+and 66,488 (narrow), 91 of them clock nets on a moved or resized cell in each. The full outline's route
+converged to no marker (52 minutes, 15.3 GB). Extracted again in the stage, it came out 31 ps worse than the
+swaps alone and 44 ps worse than its own estimate:
 
-Not run: ``signoff run`` on any database of this record. The ECO stage is not proven in any form that
-adds cells, and ``make signoff`` runs it.
+.. list-table::
+   :header-rows: 1
+
+   * - full outline, seventh run's database
+     - setup at SS (TNS)
+     - hold at SS / FF
+   * - routed, before the stage
+     - -32.1 ps (-0.5 ns)
+     - +3.6 / -3.5 ps
+   * - after the VT swaps (56 cells to SLVT, 3 to RVT)
+     - -24.0 ps (-0.3 ns)
+     - +3.6 / +0.8 ps
+   * - after repair_design
+     - -24.0 ps
+     - -102.8 / -27.2 ps
+   * - after setup and hold repair, extraction and estimates
+     - -11.6 ps (-0.1 ns)
+     - +6.3 / +5.1 ps
+   * - after the route of every signal net, clock wires kept, extracted again
+     - -55.1 ps (-10.0 ns)
+     - +0.2 / -15.7 ps
+
+The new global route of the signal nets is not the flow's: the flow's own route of the same placement
+extracted at -32.1 ps, and the same nets routed again here lost 31 ps against the swaps on the old wires,
+with 20 times the TNS. The repair's gain (12 ps on the estimates) does not cover that. The narrow outline's
+repair gained 1 ps (-99.2 to -98.2 ps), and its route was ended by the kernel for memory, beside the
+closing run's routes.
+
+We therefore took the repair out of the stage (commit 4ac1651). The ECO stage swaps VT views on failing
+setup paths and back to RVT on failing hold paths, and moves no wire, as in the sixth run. What a routed
+repair needs first is a route of the changed nets alone that OpenROAD's router finishes, which DRT-1231
+prevents here.
+
+Not run: ``signoff run`` on any database of this record.

@@ -47,3 +47,5 @@ routed_seventh,RTL 59813a9,narrow,5_1 global route (after repair),-96.6,-4.16,7.
 routed_seventh,RTL 59813a9,narrow,6 routed (flow extraction),-106.4,-5.1,-9.7,0,0,,make signoff at 6a99635 stopped by hand at the ECO stage
 eco_repair,RTL 59813a9,full,6 eco trial (seventh run's database; repair then full route incl. clock),-96.6,-5.7,-238.1,,0,,route clean but the clock tree was routed again; not signed off
 eco_repair,RTL 59813a9,narrow,6 eco trial (seventh run's database; repair then full route incl. clock),-113.8,-10.2,-85.1,,0,,route clean but the clock tree was routed again; not signed off
+eco_repair,RTL 59813a9,full,6 eco trial (seventh run's database; repair then route of the signal nets with clock wires kept),-55.1,-10.0,-15.7,,0,,flow extraction; -24.0 ps after the VT swaps alone; repair taken out of the ECO stage (4ac1651)
+eco_repair,RTL 59813a9,narrow,6 eco trial (seventh run's database; repair then route of the signal nets with clock wires kept),-98.2,-4.6,5.0,,,,repair on extraction and estimates; route ended by the kernel for memory
