@@ -124,6 +124,132 @@ foreach entry $sram_clock_pins {
         [expr {$arrival - $mean}]]
 }
 
+# SRAM CLOCKS BY THEIR OWN PATHS
+# An SRAM's clock moves its read paths one way and its address and write paths the other. Clocked near the
+# registers' mean, the seventh run's narrow header banks came 129 ps after the row sequencer's ungated
+# registers, and their reads were the 75 worst endpoints after routing. Each SRAM whose read and write slacks
+# differ by more than sram_shift_min is fed from another tap, earlier by half the difference and at most
+# sram_shift_max, from a tap no further than sram_tap_reach, and its repeaters are taken out and laid again.
+# Two passes, since a third swung the data banks back and forth. An SRAM is never clocked later: its inputs
+# need their own hold time at the macro's edge, where there is little room for hold buffers, and a data bank
+# clocked later kept a 16.6 ps hold miss on its write data after the tree stage's repair.
+set sram_shift_min 10.0
+set sram_shift_max 60.0
+set sram_tap_reach 50.0
+
+proc sram_slacks {inst_name} {
+    set read inf
+    set write inf
+    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+        if {[get_property $pin lib_pin_name] eq "clk"} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} continue
+        if {[get_property $pin direction] eq "output"} {
+            set read [expr {min($read, $slack)}]
+        } else {
+            set write [expr {min($write, $slack)}]
+        }
+    }
+    return [list $read $write]
+}
+
+proc clock_taps {block root} {
+    set taps {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match {BUF*} [[$inst getMaster] getName]] || ![string match {*clk*} $name]} continue
+        if {[string match {sram_clkbuf_*} $name] || [string match {port_clkbuf_*} $name]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        if {[ungated_root $output] ne $root} continue
+        set arrival [get_property [get_pins -of_objects [get_cells $name] -filter "name==Y"] arrival_max_rise]
+        if {$arrival ne ""} { lappend taps [list $output $arrival] }
+    }
+    return $taps
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set moved 0
+    foreach entry $sram_clock_pins {
+        lassign $entry inst_name root
+        lassign [sram_slacks $inst_name] read write
+        if {$read == inf || $write == inf} continue
+        set shift [expr {($read - $write) / 2.0}]
+        if {$shift > -$sram_shift_min} continue
+        set shift [expr {max(-$sram_shift_max, min($sram_shift_max, $shift))}]
+
+        # repeaters between the SRAM's own buffer and its pin
+        set inst [$block findInst $inst_name]
+        set pin [$inst findITerm clk]
+        while {1} {
+            set net [$pin getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { error "clock_repair: $inst_name/clk has no driver" }
+            if {[string match {sram_clkbuf_*} [$driver getName]]} break
+            if {![string match {BUF*} [[$driver getMaster] getName]]} { error "clock_repair: $inst_name/clk behind [$driver getName]" }
+            set feed [[$driver findITerm A] getNet]
+            $pin disconnect
+            $pin connect $feed
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            }
+        }
+        set buffer $driver
+        set feed_pin [get_pins -of_objects [get_cells [$buffer getName]] -filter "name==A"]
+        set target [expr {[get_property $feed_pin arrival_max_rise] + $shift}]
+
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set best ""
+        set best_cost inf
+        foreach tap [clock_taps $block $root] {
+            lassign $tap tap_net arrival
+            foreach iterm [$tap_net getITerms] {
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+                set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+                if {$distance > $sram_tap_reach} continue
+                # 1 ps off the target weighs like 1 um of wire
+                set cost [expr {abs($arrival - $target) + $distance}]
+                if {$cost < $best_cost} {
+                    set best $tap_net
+                    set best_cost $cost
+                    set best_arrival $arrival
+                    set best_x $x
+                    set best_y $y
+                }
+            }
+        }
+        if {$best eq ""} continue
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best
+        $buffer setLocation $best_x $best_y
+        $buffer setPlacementStatus PLACED
+        set distance [ord::dbu_to_microns [expr {abs($best_x - $pin_x) + abs($best_y - $pin_y)}]]
+        $buffer swapMaster [expr {$distance > 40.0 ? $far_master : $near_master}]
+        incr moved
+        puts [format "clock_repair: pass %d, %s read %.1f ps, write %.1f ps, clock %+.1f ps, fed from %s (%.1f ps), %.1f um away" \
+            $pass $inst_name $read $write $shift [$best getName] $best_arrival $distance]
+    }
+    if {!$moved} break
+    global_connect
+    legalize
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length 45
+    legalize
+    estimate_parasitics -placement
+    foreach entry $sram_clock_pins {
+        set inst_name [lindex $entry 0]
+        lassign [sram_slacks $inst_name] read write
+        set arrival [get_property [get_pins -of_objects [get_cells $inst_name] -filter "name==clk"] arrival_max_rise]
+        puts [format "clock_repair: pass %d, %s/clk arrives %.1f ps, read %.1f ps, write %.1f ps" $pass $inst_name \
+            $arrival $read $write]
+    }
+}
+
 # SCAN CHAINS BY CLOCK LEAF
 # Chains stitched by place alone hop between branches of the tree, and each hop's skew costs hold buffers on
 # the scan input. They are stitched again now that the leaves are known.
