@@ -49,3 +49,5 @@ eco_repair,RTL 59813a9,full,6 eco trial (seventh run's database; repair then ful
 eco_repair,RTL 59813a9,narrow,6 eco trial (seventh run's database; repair then full route incl. clock),-113.8,-10.2,-85.1,,0,,route clean but the clock tree was routed again; not signed off
 eco_repair,RTL 59813a9,full,6 eco trial (seventh run's database; repair then route of the signal nets with clock wires kept),-55.1,-10.0,-15.7,,0,,flow extraction; -24.0 ps after the VT swaps alone; repair taken out of the ECO stage (4ac1651)
 eco_repair,RTL 59813a9,narrow,6 eco trial (seventh run's database; repair then route of the signal nets with clock wires kept),-98.2,-4.6,5.0,,,,repair on extraction and estimates; route ended by the kernel for memory
+sram_clock_skew,RTL 59813a9,full,5_1 global route (after repair),12.0,0,7.0,0,,,seventh run's placement; SRAMs clocked earlier where reads lack slack (c5f723b); 4 threads
+sram_clock_skew,RTL 59813a9,narrow,5_1 global route (after repair),13.1,0,-4.0,0,,,seventh run's placement; header banks 91 ps earlier (c5f723b); 4 threads
