@@ -421,6 +421,13 @@ the tree builder would balance them on a tree of their own. After the tree
 is built each SRAM gets its own buffer on its clock pin, fed from the
 nearest ungated tree net that arrives 50 to 110 ps ahead of the registers'
 mean latency, so that the SRAM is clocked with the registers around it.
+An SRAM whose read paths then have more than 20 ps less setup slack than
+the paths into it is fed from an earlier tap, by half the difference and
+at most 60 ps a pass, in two passes. The header banks need this because the
+row sequencer that reads them is on ungated, early clocks. No SRAM is
+clocked later than its first tap, since its inputs need their own hold time
+at the macro's edge, where there is little room for hold buffers
+(runs/sram_clock_skew.rst).
 
 The targets for the tree are:
 
