@@ -9,11 +9,11 @@ status use an AHB-Lite slave on the east edge. The block is one flat level
 in ASAP7, closed at 937.5 ps in two outlines from one synthesized netlist.
 These notes are for the chip team that places four of them.
 
-Every figure below names its run. Unless said otherwise it is the sixth run
-(runs/routed_sixth.rst): RTL of 59813a9, flow of d7c9874, ECO stage of
-bd251dc, signed off on the ECO databases. The block is **not signed off**:
-the sixth sign-off run ends in SIGNOFF OPEN in both outlines (see Open
-items).
+Every figure below names its run. Unless said otherwise it is the eighth
+run (runs/routed_eighth.rst): one ``make signoff`` from a clean checkout of
+commit c5f723b (RTL of 59813a9) beside the locked limits, which built both
+outlines and signed off their ECO databases. The block is **not signed
+off**: both outlines end in SIGNOFF OPEN (see Open items).
 
 Footprint
 ---------
@@ -62,7 +62,7 @@ north or west. The order and the placement rules are in doc/pin_order.rst
   and at the same heights in both outlines, on the edge of each outline.
 - Supply: ``VDD`` and ``VSS`` on M8 (below).
 
-``make pin-compare`` compared all 720 pins between the outlines (sixth
+``make pin-compare`` compared all 720 pins between the outlines (eighth
 run): south unchanged, east on the new edge in the same order.
 
 Routing layers and blockages
@@ -95,10 +95,11 @@ M8, over the whole block (x from 2.16 um to the east die edge, y from 0 to
 151.09 um in the full outline and 151.06 um in the narrow one). The west
 2.16 um margin is not obstructed.
 
-Signal wire length after routing, full outline (sixth run, sign-off
-report): M2 126,916 um, M3 224,290 um, M4 176,704 um, M5 102,867 um, M6
-130,629 um, M7 51,029 um, nothing on M1, M8 or M9 (812,435 um in all). The
-narrow outline has 766,368 um, also on M2 to M7 only.
+Signal wire length after routing (eighth run, sign-off report) is
+815,329 um in the full outline and 768,463 um in the narrow one, on M2 to
+M7 only. The split by layer was last read in the sixth run, full outline:
+M2 126,916 um, M3 224,290 um, M4 176,704 um, M5 102,867 um, M6 130,629 um,
+M7 51,029 um, nothing on M1, M8 or M9.
 
 Power
 -----
@@ -166,20 +167,20 @@ all add to it.
      - static drop VDD
      - static drop VSS
    * - full
-     - 95.1 mW
+     - 95.4 mW
      - 0.83% (5.81 mV)
      - 0.73%
    * - narrow
      - 95.1 mW
-     - 0.83% (5.82 mV)
-     - 0.83%
+     - 0.83% (5.81 mV)
+     - 0.73%
 
 The requirement is 2.5% of 0.70 V (17.5 mV) per rail. Drops add up the
 hierarchy, so the limit is shared: the block takes 0.83 of the 2.5 points,
 a third, and leaves 1.67% (11.7 mV) for everything above its M8 pins in
 each of the four copies. We designed the block for half the limit
 (doc/spec_floorplan.rst). The power and so the drop are estimates: 71.5 mW
-of the 95.1 mW is in the SRAMs (sign-off report, full outline), whose
+of the 95.1 mW was in the SRAMs in the sixth run (sign-off report, full outline), whose
 figures come from the typical-only SRAM views and the ``macro_mw`` figures
 above.
 
@@ -293,12 +294,12 @@ edge at the register whose clock arrival is nearest the mean over all the
 block's registers (``at_mean_arrival`` in the sign-off command's
 ``sdc.tcl``, as a ``-reference_pin``), so the budgets hold when the level
 above clocks its own port registers at the block's mean arrival
-(doc/spec_timing.rst). The sixth run's own clock report
+(doc/spec_timing.rst). The eighth run's own clock report
 (``make clock-report``, ``build/signoff/own_full.log`` and
 ``own_narrow.log`` of the run's clone) puts that mean at
-471.7 ps on ``clk`` at SS (full outline; 472.1 ps narrow), 152.1 ps on
-``hclk`` (167.5 ps narrow), and the port registers' own mean 3.2 ps before
-it (full) and 7.3 ps after it (narrow). The Liberty views hold the latency
+477.0 ps on ``clk`` at SS (full outline; 469.7 ps narrow), 151.7 ps on
+``hclk`` (159.7 ps narrow), and the port registers' own mean 9.8 ps before
+it (full) and 4.4 ps before it (narrow). The Liberty views hold the latency
 through the tree (propagated clocks, source latency 0), so a chip-level
 analysis with them sees it.
 
@@ -316,23 +317,26 @@ period or 30 ps of that mean, whichever is more: 46.9 ps on ``clk``.
      - own clock report, SS
      - state
    * - full
-     - 44.9 ps
-     - 41.8 ps on ``clk``, 16.0 ps on ``hclk`` (limit 125 ps)
-     - met
+     - 87.3 ps, 1 of 883 port registers over
+     - 97.1 ps on ``clk``, 12.9 ps on ``hclk`` (limit 125 ps)
+     - open
    * - narrow
-     - 57.9 ps, 14 of 884 port registers over
-     - 65.1 ps on ``u_halo_engine.port_settled``; 6.1 ps on ``hclk``
+     - 53.3 ps, 1 of 884 port registers over
+     - 57.7 ps on ``clk``, 18.3 ps on ``hclk``
      - open
 
-In the narrow outline 14 port registers are therefore up to 11.0 ps
-(sign-off) or 18.2 ps (own report) further from the mean than the budgets
-assume, which the level above has to find in its own budget until it is
-closed.
+In both outlines the one register over the limit is the last flop of scan
+chain 6, a staging word (``g_bank[1].u_queue.entry_1``) that drives
+``scan_out[6]`` on a slow gated leaf, late by up to 40.4 ps (full, sign-off)
+and 6.4 ps (narrow) beyond what the budgets assume. It is a functional
+register too, but its only path to a port is the scan output, whose shift-mode budget
+is 2.0 ns. Every port register of the functional interfaces is within the
+limit.
 
 Scan
 ----
 
-Full scan: every functional flop is a scan flop (11,819, the sixth run's
+Full scan: every functional flop is a scan flop (11,819, the eighth run's
 ``scan_chains.txt`` and ``make scan-shift``) except the six flops of the
 three reset synchronizers, which need an asynchronous reset and are
 bypassed by ``test_mode``. Clock gates take their test enable from
@@ -364,16 +368,16 @@ bypassed by ``test_mode``. Clock gates take their test enable from
   against their chain's clock, counted from the mean arrival; the
   functional ports keep their functional budgets.
 - ``make scan-shift`` passes on all eight chains of both ECO databases
-  (sixth run). Shift-mode removal is met; the hold misses of the sixth run
-  are listed under Open items (one is ``scan_in[6]`` at FF).
+  (eighth run). Shift-mode removal is met; the one hold miss, ``scan_in[6]``
+  at FF in the full outline, is listed under Open items.
 
 Views
 -----
 
 ``make views`` (full) and ``make views-narrow`` (``flow/views.mk``) write
 the hand-off views into ``build/views/full`` and ``build/views/narrow``
-from the ECO databases. They were last built at commit 0dff0b4 from the
-sixth run's ECO databases (recorded in 62607d9).
+from the ECO databases. They were built in the eighth run's clone, at
+commit c5f723b, from its ECO databases, with no error.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +412,7 @@ sixth run's ECO databases (recorded in 62607d9).
   parasitics and writes it back resolved. The port budgets then count from
   a named register's clock pin (``-reference_pin``). The target fails if a
   written SDC still sources a file or names a tool's folder.
-- The Liberty ``area`` (22,547.7 um2 full, 22,442.9 um2 narrow) is the sum
+- The Liberty ``area`` (22,640.0 um2 full, 22,600.1 um2 narrow) is the sum
   of the instances' areas, not the footprint; place by the LEF's ``SIZE``.
 - Every Liberty arc through an SRAM rests on the typical-only SRAM views
   (derated by 10% in the constraints) and is an estimate. The Liberty
@@ -420,12 +424,10 @@ Estimates
 - Every timing figure through an SRAM, at every corner, and so the setup
   and hold figures and the Liberty arcs that pass one: the SRAMs have a
   typical view only.
-- Power (95.1 mW in both outlines) and so the IR drop (0.83%): the SRAM
+- Power (95.4 mW full, 95.1 mW narrow, at TT) and so the IR drop (0.83%): the SRAM
   power is the typical views' plus the ``macro_mw`` planning figures.
-- The sixth run was not one uninterrupted ``make signoff`` from a clean
-  checkout, and lock printed N/A in its clone. The last run that was is
-  the fifth (runs/routed_fifth.rst, commit 008600c, SIGNOFF OPEN in both
-  outlines, lock passed).
+- The eighth run was one uninterrupted ``make signoff`` from a clean
+  checkout beside the locked limits, and lock passed in both outlines.
 
 Open items
 ----------
@@ -439,51 +441,47 @@ From README.md (Open items) and ``signoff/pending``, with their runs:
      - figure
      - run
    * - setup at SS (limit 0)
-     - -63.1 ps, 300 endpoints (full): descriptor queue bank request through
-       the bank arbiter to a data bank's address pins over one long wire;
-       -57.9 ps, 900 endpoints (narrow): request port layer register to the
-       lookup's in-flight state. Routed wires add about 40 to 60 ps that
-       the repair after global route does not see.
-     - sixth
+     - -31.8 ps on 25 endpoints (full): the main reset's second stage to
+       the staging queue gate clones' enables; -39.7 ps on 21 endpoints
+       (narrow): ``stage_data_bank[4]`` to the stage gate clones' enables
+     - eighth
    * - hold (limit 0)
-     - -7.1 ps at FF on 1 endpoint, ``scan_in[6]`` to a staging word's SI
-       (full); -18.3 ps at SS on 2 endpoints and -8.2 ps at FF on 4
-       (narrow)
-     - sixth
+     - -7.3 ps at FF on 1 endpoint, ``scan_in[6]`` to a write path
+       register's SI (full); met in the narrow outline (+0.2 ps)
+     - eighth
    * - port register skew (limit 46.9 ps)
-     - 57.9 ps on 14 of 884 port registers (narrow); own clock report
-       65.1 ps on ``u_halo_engine.port_settled``; full met at 44.9 ps
-     - sixth
+     - 87.3 ps (full) and 53.3 ps (narrow), on the last flop of scan chain 6
+       (above)
+     - eighth
    * - clock slew at TT (limit 60 ps)
-     - 62.7 ps on 1 pin (full), 134.5 ps on 4 pins of one pixel-mask leaf
-       (narrow)
-     - sixth
+     - 136.2 ps on 8 pins (full), 143.4 ps on 1 pin (narrow), on staging
+       queue gated leaves
+     - eighth
    * - signal slew at SS (limit 320 ps)
-     - 295 pins, worst 724 ps (full); 330 pins, worst 688 ps (narrow), on
-       long nets such as the data bank address drivers
-     - sixth
-   * - record
-     - figures not recorded while the run is open
-     - sixth
+     - 112 pins, worst 472 ps on a staging gated clock (full); 69 pins,
+       worst 374 ps on clock gate test enables (narrow)
+     - eighth
+   * - capacitance
+     - 1 pin 0.1 fF over its Liberty limit in each outline
+     - eighth
+   * - SRAM clock pins (own design target 60 ps)
+     - up to 68.5 ps after the registers' mean at SS (data bank 1, full;
+       data banks 2 and 3 and the chain SRAM, narrow)
+     - eighth
    * - main reset fan-out to the clock gate enables
-     - the narrow outline's worst path, -116.8 ps; a registered copy of the
-       reset near each unit (one more cycle of reset) is not built
-     - fifth (runs/routed_fifth.rst)
+     - the full outline's worst path; a registered copy of the reset near
+       each unit (one more cycle of reset) is not built
+     - eighth
    * - ECO stage
-     - sizing and buffering on the routed database, then a detailed route
-       of every signal net from the repaired global route; routing only the
-       changed nets stopped on DRT-1231 in OpenROAD's router, and a full
-       route that included the clock tree left hold at -238 ps
-       (runs/eco_repair.rst); the present form has not been run
+     - VT swaps only; sizing and buffering on the routed database, routed
+       again, extracted 31 ps worse than the swaps alone, and routing only
+       the changed nets stops on DRT-1231 in OpenROAD's router
+       (runs/eco_repair.rst)
      - eco_repair
-   * - routed setup with the calibrated wire RC
-     - -32.1 ps (full) and -106.4 ps (narrow) at SS, the flow's own
-       extraction, not signed off (runs/routed_seventh.rst)
-     - seventh
    * - size (plan about 50,000, limit 100,000)
      - 63,932 cells after synthesis, 56,984 logic cells, about 28% over the
        plan at the smallest ``WINDOWS`` (doc/spec.rst, Size)
-     - sixth
+     - eighth
    * - release port
      - one release every three cycles (a 6x6 window that releases nine
        tiles needs 27 of its 36 cycles)

@@ -51,3 +51,7 @@ eco_repair,RTL 59813a9,full,6 eco trial (seventh run's database; repair then rou
 eco_repair,RTL 59813a9,narrow,6 eco trial (seventh run's database; repair then route of the signal nets with clock wires kept),-98.2,-4.6,5.0,,,,repair on extraction and estimates; route ended by the kernel for memory
 sram_clock_skew,RTL 59813a9,full,5_1 global route (after repair),12.0,0,7.0,0,,,seventh run's placement; SRAMs clocked earlier where reads lack slack (c5f723b); 4 threads
 sram_clock_skew,RTL 59813a9,narrow,5_1 global route (after repair),13.1,0,-4.0,0,,,seventh run's placement; header banks 91 ps earlier (c5f723b); 4 threads
+routed_eighth,RTL 59813a9,full,5_1 global route (after repair),12.0,0,7.0,0,,,make signoff from a clean clone of c5f723b
+routed_eighth,RTL 59813a9,full,6 eco (signoff run),-31.8,-0.29,-7.3,0,0,10592,SIGNOFF OPEN; slack clocks electrical open; 112 slew pins; clock slew 136.2 ps; port skew 87.3 ps; 95.4 mW; IR 0.83%
+routed_eighth,RTL 59813a9,narrow,5_1 global route (after repair),13.1,0,-4.0,0,,,same run and netlist
+routed_eighth,RTL 59813a9,narrow,6 eco (signoff run),-39.7,-0.24,0.2,0,0,10553,SIGNOFF OPEN; slack clocks electrical open; hold met; 69 slew pins; clock slew 143.4 ps; port skew 53.3 ps; frozen pass
