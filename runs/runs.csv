@@ -55,3 +55,5 @@ routed_eighth,RTL 59813a9,full,5_1 global route (after repair),12.0,0,7.0,0,,,ma
 routed_eighth,RTL 59813a9,full,6 eco (signoff run),-31.8,-0.29,-7.3,0,0,10592,SIGNOFF OPEN; slack clocks electrical open; 112 slew pins; clock slew 136.2 ps; port skew 87.3 ps; 95.4 mW; IR 0.83%
 routed_eighth,RTL 59813a9,narrow,5_1 global route (after repair),13.1,0,-4.0,0,,,same run and netlist
 routed_eighth,RTL 59813a9,narrow,6 eco (signoff run),-39.7,-0.24,0.2,0,0,10553,SIGNOFF OPEN; slack clocks electrical open; hold met; 69 slew pins; clock slew 143.4 ps; port skew 53.3 ps; frozen pass
+release_1_0,RTL 59813a9,full,signoff run --release (eighth run's databases),-31.8,-0.29,-7.3,0,0,10592,SIGNOFF FAIL; slack clocks electrical; lock and record pass; tag v1.0 at 6cee85b
+release_1_0,RTL 59813a9,narrow,signoff run --release (eighth run's databases),-39.7,-0.24,0.2,0,0,10553,SIGNOFF FAIL; slack clocks electrical; lock record and frozen pass

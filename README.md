@@ -96,7 +96,9 @@ frozen netlist of the narrow outline, bench, coverage and mutants. Not met:
 setup, hold (full outline), clock slew, port register skew, signal slew and
 capacitance, and our own SRAM clock target. The hand-off views are built by
 `make views views-narrow` from the ECO databases. `signoff run --release`
-on both configurations is recorded in runs/release_1_0.rst.
+on both configurations from the tagged commit ends in SIGNOFF FAIL with the
+same three classes failing and lock and record passing
+(runs/release_1_0.rst).
 
 ## RTL freeze
 
