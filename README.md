@@ -86,7 +86,7 @@ Each is in signoff/pending with its figure, cause and the attempts made.
 
 ## Release
 
-Version 1.0 is the commit tagged `v1.0`. Its design and flow are those of
+Version 1.0 is commit 6cee85b, tagged `v1.0`. Its design and flow are those of
 commit c5f723b, and its figures are the eighth run's `make signoff`
 (runs/routed_eighth.rst, runs/signoff.csv); the commits after c5f723b
 change only documents, run records and the list of open items. Signed off: nothing, since both
