@@ -74,7 +74,8 @@ Sign-off
 ``signoff run --record`` on both ECO databases ended in SIGNOFF OPEN in both outlines, with slack, clocks and
 electrical open and every other check passed or not applicable (lock, frozen in the narrow outline, DRC,
 LVS, routing, IR, power, equivalence, bench, coverage, mutants, crossings, gate-level simulation, goals).
-runs/signoff.csv holds the recorded figures. The figures below are sign-off's, at SS unless named.
+runs/signoff.csv holds the recorded figures. The figures below are sign-off's, at SS unless named. Every
+figure through an SRAM, and the power and IR drop, rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,8 @@ Narrow outline, header bank 0, tree stage at SS with placement estimates, before
      - +22.4 ps
      - +5.8 ps
 
-The tap moves less than asked at first because the new buffer's wire to the macro adds delay. In the full
+Both slacks pass through the SRAM's typical-only timing view and are estimates. The tap moves less than
+asked at first because the new buffer's wire to the macro adds delay. In the full
 outline the same step moved both header banks and data bank 7.
 
 Result
