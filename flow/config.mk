@@ -76,3 +76,5 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 # (clock_tree.tcl) it runs again. SKIP_INCREMENTAL_REPAIR=1 leaves it out.
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 0
+# Slew and capacitance are repaired again after the stage's timing repair (flow/global_route_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route_post.tcl

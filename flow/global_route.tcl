@@ -10,3 +10,17 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
 set ::env(DONT_USE_CELLS) [string map {{SDF*} {SDFL* SDFHx1_*}} $::env(DONT_USE_CELLS)]
 if {[lsearch -exact $::env(DONT_USE_CELLS) {SDFL*}] < 0} { error "global_route: no SDF entry in DONT_USE_CELLS" }
+
+# LEGALIZATION
+# The stage legalizes after each of its repairs. The channels between the data banks are full, and in the
+# ninth run's trial of the narrow outline one resized cell at the north end of the channel between banks 6 and
+# 7 found no site within the legalizer's default reach (500 sites, 100 rows: only that channel) after the slew
+# repair (DPL-0036). As in the tree stage, a failed legalization is run again with a reach of 100 by 60 um.
+if {[info commands ::orfs_detailed_placement] eq ""} {
+    rename ::detailed_placement ::orfs_detailed_placement
+    proc ::detailed_placement {args} {
+        if {![catch {::orfs_detailed_placement {*}$args} message]} return
+        puts "global_route: legalization failed ($message), again with a reach of 100 by 60 um"
+        ::orfs_detailed_placement -max_displacement {100 60} -report_file_name $::env(REPORTS_DIR)/5_1_legalize_far.json
+    }
+}
