@@ -148,6 +148,7 @@ proc stitch_chains {block chain_clocks {after_tree 0}} {
             foreach inst [lindex $entry 1] { dict lappend chains $chain $inst }
             incr filled [llength [lindex $entry 1]]
         }
+        if {$after_tree} { set chains [ends_on_time $chains $clock] }
         dict for {chain flops} $chains {
             set index [lindex $indices $chain]
             set previous [port_net $block "scan_in\[$index\]"]
@@ -168,6 +169,51 @@ proc stitch_chains {block chain_clocks {after_tree 0}} {
         }
     }
     close $chain_file
+}
+
+# CHAIN ENDS ON TIME
+# The first flop of a chain takes scan_in and the last drives scan_out, so both are port registers, held to
+# the port register skew limit. In the eighth run the snake ended chain 6 on a staging word late on a gated
+# leaf, 87.3 ps (full) and 53.3 ps (narrow) from the port registers' mean at SS, and began it on a late
+# staging word that missed hold on scan_in[6] by 7.3 ps at FF. Once the tree is built, each chain therefore
+# begins and ends on the flop, among the ends_reach flops at that end of its order, whose clock arrives
+# nearest the mean of its clock's registers at the slow corner. A synchronizer stage never moves.
+set ::ends_reach 150
+
+proc ends_on_time {chains clock} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} { dict set arrivals $inst $arrival }
+    }
+    if {[dict size $arrivals] == 0} { error "scan: no clock arrivals on $clock" }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set result [dict create]
+    dict for {chain flops} $chains {
+        set count [llength $flops]
+        foreach end {first last} {
+            set range [expr {$end eq "first" ? [list 0 [expr {min($::ends_reach, $count) - 1}]] \
+                : [list [expr {max(0, $count - $::ends_reach)}] [expr {$count - 1}]]}]
+            set best -1
+            set best_cost inf
+            for {set i [lindex $range 0]} {$i <= [lindex $range 1]} {incr i} {
+                set inst [lindex $flops $i]
+                if {[regexp {\.stage[12]} [$inst getName]] || ![dict exists $arrivals $inst]} continue
+                set cost [expr {abs([dict get $arrivals $inst] - $mean)}]
+                if {$cost < $best_cost} { set best $i; set best_cost $cost }
+            }
+            if {$best < 0} { error "scan: chain $chain on $clock has no flop with a clock arrival near its $end end" }
+            set inst [lindex $flops $best]
+            set flops [lreplace $flops $best $best]
+            set flops [expr {$end eq "first" ? [linsert $flops 0 $inst] : [concat $flops [list $inst]]}]
+            puts [format "Scan: chain %s on %s %s flop %s, clock %.1f ps, mean %.1f ps" $chain $clock $end \
+                [$inst getName] [dict get $arrivals $inst] $mean]
+        }
+        dict set result $chain $flops
+    }
+    return $result
 }
 
 # A net that has lost its last load is removed with the buffers, delay cells and tie that drove only it. A net
