@@ -23,8 +23,8 @@ report_timing_state before
 # ASAP7's RVT, LVT and SLVT views of a cell have the same size, pins and metal and differ only in their
 # implant layers, so a cell takes its SLVT twin without a move or a new wire, and the extracted parasitics
 # still hold. The swaps therefore come first, and the repair below has only what they leave. The capture
-# flops gain the most (a shorter setup time). Clock gates and tree cells keep their views, so that the tree
-# does not change.
+# flops gain the most (a shorter setup time). Clock gates and tree cells keep their views here, so that the tree
+# does not change; clock gates whose enables miss setup follow below, one at a time.
 set hold_margin 10.0
 set slvt_limit 0.30
 
@@ -124,6 +124,45 @@ for {set round 1} {$round <= 6} {incr round} {
     if {$slvt > $slvt_limit * $cells} { error "eco: SLVT share above [expr {100 * $slvt_limit}]%" }
 }
 puts "eco: $swapped_total cells to SLVT, [dict size $kept_for_hold] kept for their hold slack"
+
+# CLOCK GATE ENABLES
+# In the eighth run every setup miss of either outline under -14 ps was a clock gate's enable, whose clock pin
+# arrives early by the branch below the gate. A clock gate whose enable misses setup takes its SLVT view: the
+# enable's setup time at SS falls from about 70 ps (RVT) to about 43 ps. Its gated clock then comes a few ps
+# earlier, at the registers behind it only, so each gate is swapped alone and taken back if the worst hold
+# slack at either corner falls below zero and below what it was. Such a gate tries its LVT view (setup time
+# about 50 ps) before it keeps its own.
+set gates_swapped 0
+set gate_ends [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max 0] {
+    set end_pin [$path_end pin]
+    if {[$end_pin is_top_level_port]} continue
+    set inst [$end_pin instance]
+    if {[string match {ICG*_ASAP7_75t_[RL]} [[[sta::sta_to_db_inst $inst] getMaster] getName]]} {
+        dict set gate_ends [get_full_name $inst] $inst
+    }
+}
+dict for {name inst} $gate_ends {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [[$db_inst getMaster] getName]
+    set twins [list [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]]
+    if {[string match {*_ASAP7_75t_R} $master]} { lappend twins [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L}] }
+    set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    set taken ""
+    foreach twin $twins {
+        replace_cell $inst $twin
+        set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+        if {$hold_after >= 0 || $hold_after >= $hold_before - 0.05} { set taken $twin; break }
+        puts [format "eco: clock gate %s not to %s, hold %.1f ps after the swap" [$db_inst getName] $twin $hold_after]
+    }
+    if {$taken eq ""} {
+        replace_cell $inst $master
+        continue
+    }
+    incr gates_swapped
+}
+report_timing_state "after [dict size $gate_ends] failing clock gates, $gates_swapped to SLVT or LVT"
 
 # VT SWAP ON HOLD PATHS
 # The same swap the other way: cells on failing hold paths with setup room take their RVT view, which is
