@@ -359,9 +359,11 @@ bypassed by ``test_mode``. Clock gates take their test enable from
      - ``scan_in[7]``, ``scan_out[7]``
 
 - The chains are stitched by place after placement and again by clock leaf
-  after the tree (``flow/scan.tcl``). The ASAP7 scan flop has only an
-  inverted output, so the chains invert. No chain ends on the first stage
-  of a synchronizer.
+  after the tree (``flow/scan.tcl``). Since the ninth run each chain begins
+  and ends on a flop whose clock arrives near the mean of its clock's
+  registers, since its first and last flops are port registers. The ASAP7
+  scan flop has only an inverted output, so the chains invert. No chain
+  ends on the first stage of a synchronizer.
 - Shift mode (``constraints/shift.sdc``): both clocks at 10 ns and
   unrelated, ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = 1 and
   ``ahb_hresetn`` = 1 held by the tester; scan ports 0 to 2.0 ns in and out

@@ -62,9 +62,9 @@ to M7, since the SRAMs block only M1 to M4.
 
 The chain memory is narrower than the header column above it, so an 8.4 um wide pocket stays between data
 bank 7 and the chain memory, 39.7 um deep and open only to the south. No SRAM pin faces it. Until the eighth
-run the placer filled it with about 740 cells, among them 143 staging words, whose clock gate clones and tree
-buffers found no site inside it; the legalizer put those buffers east of the column, 16 um from their
-registers, and those leaves broke the clock slew limit (runs/routed_ninth.rst). Since the ninth run the
+run the placer filled it, staging words among the cells, whose clock gate clones and tree buffers were
+legalized partly inside it and partly east of the column, round the chain memory; those leaves broke the
+clock slew limit (runs/routed_ninth.rst). Since the ninth run the
 pocket has no rows: ``flow/pocket.tcl`` takes out its row segments and their tap cells after tap insertion,
 so no cell is placed there. It is 333 um2, 1.7% (full) and 1.9% (narrow) of the core less the macros; the utilization by the
 definition above is unchanged.

@@ -103,3 +103,9 @@ worst 200 hold endpoints at SS and FF (runs/correlation.rst).
 
 The repair's margins are these remaining gaps: a setup margin of 12 ps (the larger mean, rounded up) and a
 hold margin of 7 ps (the largest mean), ``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` in flow/config.mk.
+
+Slew and capacitance are repaired once more at the end of the global-route stage, after its timing repair,
+whose resizing and hold buffers the stage's own slew repair does not see (``flow/global_route_post.tcl``).
+That repair keeps a margin of 20%: on the eighth run's full outline the routed slews of the 40 worst sign-off
+slew pins were 1.05 to 1.87 times their global-route estimates, most between 1.17 and 1.21
+(runs/routed_ninth.rst). Timing is repaired again after it, with the margins above.

@@ -1,11 +1,10 @@
 # POCKET WEST OF THE CHAIN MEMORY
 # The chain memory is narrower than the header column above it (flow/macros.tcl), so an 8.4 um wide pocket
 # stays between the last data bank and the chain memory, 39.7 um deep and open only to the south. No SRAM pin
-# faces it: the last bank's pins face west and the chain memory's east. In the eighth run the placer filled it
-# with about 740 cells, among them 143 staging words of banks 0 to 2 and 5, whose clock gate clones and tree
-# buffers then found no site inside it. The legalizer put those buffers east of the column, 16 um from their
-# registers, and their leaves gave the eighth run's clock slew misses (up to 144 ps at SS) and its worst
-# signal slew (472 ps on a clone's output).
+# faces it: the last bank's pins face west and the chain memory's east. In the eighth run the placer filled it,
+# staging words among the cells, whose clock gate clones and tree buffers were legalized partly inside it and
+# partly east of the column, 16 um away round the chain memory. Those leaves gave the eighth run's clock slew
+# misses (up to 144.6 ps at SS) and its worst signal slew (472 ps behind a clone's output).
 # The pocket's row segments are taken out with their tap and end cells after tap insertion, so that no cell
 # can be placed there. A placement blockage in their place would leave the tap cells inside it, which the
 # detailed placer's row check refuses.

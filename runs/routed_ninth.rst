@@ -1,0 +1,130 @@
+Ninth run: pocket, chain ends, late slew repair and clock gate swaps
+====================================================================
+
+Four flow changes after release 1.0, each for a cause read in the eighth run's routed databases
+(runs/routed_eighth.rst), judged in a trial at global route of both outlines and on the eighth run's routed
+databases, and then built by one ``make signoff`` from a clean clone. The RTL and the synthesized netlist are
+those of release 1.0 (RTL 59813a9).
+
+Causes read in the eighth run
+-----------------------------
+
+Read with OpenROAD on the eighth run's ECO databases and their extraction at SS, and on its global-route
+database routed globally once more:
+
+* **The pocket west of the chain memory.** The chain memory is narrower than the header column above it, so
+  an 8.4 um wide, 39.7 um deep pocket stays between data bank 7 (x 164.14 um) and the chain memory
+  (x 172.53 um), from y 65.04 to 104.78 um, open only to the south. No SRAM pin faces it. The placer put
+  1,239 instances in a window of 33 x 50 um round it (x 150 to 183 um, y 60 to 110 um; 495 of them tap
+  cells), among them 143 scan flops, staging words among them. Their clock gate clones, with one or two
+  registers each, and the tree buffers below them were legalized partly in the pocket and partly at
+  x = 183.0 um, the first free sites east of the macro column: in the full outline 8 clones and 3 tree
+  buffers stood there, and 16 gated leaves ran between the two sides, round the chain memory, which blocks
+  M1 to M4. Those leaves are the eighth run's clock slew misses (up to 144.6 ps in the full outline and
+  152.0 ps in the narrow one at SS; 136.2 and 143.4 ps at TT on sign-off) and its worst signal slew pin, ``u_icg_c21/GCLK`` of bank 2's second staging word at 456 ps and the tree buffer
+  behind it at 472 ps. Several of the worst signal slew nets were also driven from the pocket across the
+  bank channels (``place15024``, a BUFx5 at 166.4, 84.8 um, 18 loads over 64 x 48 um).
+* **Slew after the timing repair.** The global-route stage repairs slew before its timing repair, which then
+  resized 229 cells and added 318 hold buffers in the full outline unchecked. Routed globally once more,
+  that stage's database had 220 pins over the 320 ps limit at SS on the estimates. The routed slews of its
+  40 worst sign-off slew pins were 1.05 to 1.87 times those estimates, most between 1.17 and 1.21, and a
+  group of eight pins 1.8 times.
+* **Chain ends.** Chain 6 ended on ``g_bank[1].u_queue.entry_1[123]``, late on a gated leaf (the full
+  outline's only port register over the skew limit, 87.3 ps), and began on a staging word that missed hold
+  on ``scan_in[6]`` by 7.3 ps at FF.
+* **Clock gate enables.** Every setup miss under -14 ps in both outlines was a clock gate enable, whose clock
+  pin arrives about 160 ps before the registers, early by the branch below the gate. The ECO stage left
+  clock gates in their RVT view, whose enable setup time at SS is about 70 ps against 50 (LVT) and 43
+  (SLVT) in the Liberty tables at the slews on those pins.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+   * - fc6f3aa
+     - ``flow/pocket.tcl`` (POST_TAPCELL_TCL) takes the pocket's 139 row segments and 278 tap cells out, so
+       that no cell is placed there (doc/spec_floorplan.rst). A placement blockage was tried first: the
+       detailed placer's row check refused the tap cells inside it (DPL-0033).
+   * - 6ab11c8
+     - ``flow/global_route_post.tcl`` (POST_GLOBAL_ROUTE_TCL) repairs slew and capacitance again after the
+       stage's timing repair, with a margin of 20% from the ratios above, and then timing. The stage's
+       legalization is retried with a reach of 100 by 60 um (``flow/global_route.tcl``), as the tree
+       stage's already was.
+   * - 77cede6
+     - ``flow/scan.tcl``: after the tree, each chain begins and ends on the flop, among the 150 at that end
+       of its order, whose clock arrival at SS is nearest the mean of its clock's registers.
+   * - 207c709
+     - ``flow/eco.tcl``: after the cell swaps, each clock gate whose enable misses setup takes its SLVT view,
+       or its LVT view if the SLVT view breaks hold, one gate at a time.
+
+Trial at global route
+---------------------
+
+The same synthesized netlist, placed, clocked and routed globally in both outlines with the first three
+changes (4 threads each, two outlines side by side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full
+     - narrow
+     - eighth run (full / narrow)
+   * - tree stage after repair, setup / hold at SS (estimates)
+     - +10.6 / +6.4 ps
+     - -23.6 / +6.8 ps
+     - +13.4 / -4.7 ps, +11.4 / -1.3 ps
+   * - chain ends, clock arrival against the registers' mean (SS, placement estimate)
+     - within 17 ps on every chain
+     - within 17 ps
+     - chain 6 ended 87.3 ps late (sign-off)
+   * - slew pins over the limit after the stage's repair, on the estimates
+     - 34
+     - 23
+     -
+   * - after the slew repair (195 and 133 buffers), then after the timing repair that follows
+     - 16, setup +12.4 ps, hold +7.0 ps (FF)
+     - 5, setup +10.8 ps, hold +7.0 ps (FF)
+     - +12.0 / +7.0 ps, +13.1 / -4.0 ps
+   * - failed legalizations retried with the wider reach
+     - none
+     - 2 (largest move 32.2 um)
+     -
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+
+In the narrow trial the first legalization after the stage's own slew repair failed on one AOI21 at the
+north end of the channel between banks 6 and 7 (DPL-0036), and the retry placed it.
+
+Clock gate swaps on the eighth run's routed databases
+-----------------------------------------------------
+
+The ECO stage with the clock gate swaps, run on the eighth run's routed databases and extraction (flow
+extraction, SS; the eighth run's ECO stage on the same inputs gave the sign-off figures exactly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full
+     - narrow
+   * - setup after the eighth run's ECO stage
+     - -31.8 ps
+     - -39.7 ps
+   * - failing clock gates, swapped
+     - 19: 18 to SLVT, and one to LVT, whose SLVT view broke hold by 1.4 ps
+     - 9, all to SLVT
+   * - setup after the swaps, hold at SS / FF after the stage
+     - -14.1 ps (TNS under 0.05 ns), +12.0 / +0.6 ps
+     - -19.5 ps (TNS -0.1 ns), +6.8 / +0.1 ps
+
+A first form without the LVT step kept that gate in RVT, and it stayed the full outline's worst endpoint at
+-19.7 ps. With it, the full outline's worst endpoint is no longer a clock gate. The narrow outline's is a stage
+gate clone already in SLVT (``u_stage_gate.u_icg_c22``), on the path from ``stage_data_bank`` through the
+room check.

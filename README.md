@@ -126,7 +126,7 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make model` | the Murphi models (outside CI) |
 | `make placed placed-narrow` | synthesis and placement of both outlines |
 | `make routed routed-narrow` | clock tree, routing, fill and GDS of both outlines |
-| `make eco eco-narrow` | the ECO stage on each routed database (VT swap on failing setup paths and back on hold paths, which moves no wire, flow/eco.tcl), then its final report and GDS; sign-off, the own checks and the views read its database |
+| `make eco eco-narrow` | the ECO stage on each routed database (VT swap on failing setup paths, then of clock gates whose enables fail setup, one at a time, and back on hold paths, which moves no wire, flow/eco.tcl), then its final report and GDS; sign-off, the own checks and the views read its database |
 | `make views views-narrow` | hand-off views in build/views/ from the ECO databases: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, and each mode's constraints resolved into a stand-alone SDC (doc/integration.rst) |
 | `make signoff` | both outlines from a clean checkout through the ECO stage, then `signoff run` on both and the project's own checks of both ECO databases side by side (2 h 8 min at `-j2 FLOW_THREADS=6` with nothing beside it in the eighth run, and about 35 GB at the sign-off peak); `SIGNOFF_FLAGS=--record` keeps the figures in runs/signoff.csv |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain of a database, four-state reset simulation of the RTL |
