@@ -57,3 +57,7 @@ routed_eighth,RTL 59813a9,narrow,5_1 global route (after repair),13.1,0,-4.0,0,,
 routed_eighth,RTL 59813a9,narrow,6 eco (signoff run),-39.7,-0.24,0.2,0,0,10553,SIGNOFF OPEN; slack clocks electrical open; hold met; 69 slew pins; clock slew 143.4 ps; port skew 53.3 ps; frozen pass
 release_1_0,RTL 59813a9,full,signoff run --release (eighth run's databases),-31.8,-0.29,-7.3,0,0,10592,SIGNOFF FAIL; slack clocks electrical; lock and record pass; tag v1.0 at 6cee85b
 release_1_0,RTL 59813a9,narrow,signoff run --release (eighth run's databases),-39.7,-0.24,0.2,0,0,10553,SIGNOFF FAIL; slack clocks electrical; lock record and frozen pass
+ninth_trial,RTL 59813a9,full,5_1 global route (after the late slew and timing repair),12.4,,7.0,0,,,trial of fc6f3aa 6ab11c8 77cede6; 16 slew pins on the estimates (34 before the late repair)
+ninth_trial,RTL 59813a9,narrow,5_1 global route (after the late slew and timing repair),10.8,,7.0,0,,,trial of fc6f3aa 6ab11c8 77cede6; 5 slew pins on the estimates (23 before); 2 legalizations retried
+ninth_eco_trial,RTL 59813a9,full,6 eco on the eighth run's routed database (flow extraction),-14.1,0.0,0.6,0,,,207c709 clock gate swaps: 18 to SLVT and 1 to LVT; was -31.8
+ninth_eco_trial,RTL 59813a9,narrow,6 eco on the eighth run's routed database (flow extraction),-19.5,-0.1,0.1,0,,,207c709 clock gate swaps: 9 to SLVT; was -39.7
