@@ -9,11 +9,12 @@ status use an AHB-Lite slave on the east edge. The block is one flat level
 in ASAP7, closed at 937.5 ps in two outlines from one synthesized netlist.
 These notes are for the chip team that places four of them.
 
-Every figure below names its run. Unless said otherwise it is the eighth
-run (runs/routed_eighth.rst): one ``make signoff`` from a clean checkout of
-commit c5f723b (RTL of 59813a9) beside the locked limits, which built both
+Every figure below names its run. Unless said otherwise it is the ninth
+run (runs/routed_ninth.rst): one ``make signoff`` from a clean checkout of
+commit 207c709 (RTL of 59813a9) beside the locked limits, which built both
 outlines and signed off their ECO databases. The block is **not signed
-off**: both outlines end in SIGNOFF OPEN (see Open items).
+off**: both outlines miss setup and the signal slew limit, and the full
+outline one clock pin's slew (see Open items).
 
 Footprint
 ---------
@@ -62,7 +63,7 @@ north or west. The order and the placement rules are in doc/pin_order.rst
   and at the same heights in both outlines, on the edge of each outline.
 - Supply: ``VDD`` and ``VSS`` on M8 (below).
 
-``make pin-compare`` compared all 720 pins between the outlines (eighth
+``make pin-compare`` compared all 720 pins between the outlines (ninth
 run): south unchanged, east on the new edge in the same order.
 
 Routing layers and blockages
@@ -95,8 +96,8 @@ M8, over the whole block (x from 2.16 um to the east die edge, y from 0 to
 151.09 um in the full outline and 151.06 um in the narrow one). The west
 2.16 um margin is not obstructed.
 
-Signal wire length after routing (eighth run, sign-off report) is
-815,329 um in the full outline and 768,463 um in the narrow one, on M2 to
+Signal wire length after routing (ninth run, sign-off report) is
+818,052 um in the full outline and 763,083 um in the narrow one, on M2 to
 M7 only. The split by layer was last read in the sixth run, full outline:
 M2 126,916 um, M3 224,290 um, M4 176,704 um, M5 102,867 um, M6 130,629 um,
 M7 51,029 um, nothing on M1, M8 or M9.
@@ -294,12 +295,12 @@ edge at the register whose clock arrival is nearest the mean over all the
 block's registers (``at_mean_arrival`` in the sign-off command's
 ``sdc.tcl``, as a ``-reference_pin``), so the budgets hold when the level
 above clocks its own port registers at the block's mean arrival
-(doc/spec_timing.rst). The eighth run's own clock report
+(doc/spec_timing.rst). The ninth run's own clock report
 (``make clock-report``, ``build/signoff/own_full.log`` and
 ``own_narrow.log`` of the run's clone) puts that mean at
-477.0 ps on ``clk`` at SS (full outline; 469.7 ps narrow), 151.7 ps on
-``hclk`` (159.7 ps narrow), and the port registers' own mean 9.8 ps before
-it (full) and 4.4 ps before it (narrow). The Liberty views hold the latency
+497.4 ps on ``clk`` at SS (full outline; 445.6 ps narrow), 162.7 ps on
+``hclk`` (154.5 ps narrow), and the port registers' own mean 4.8 ps before
+it (full) and 8.1 ps before it (narrow). The Liberty views hold the latency
 through the tree (propagated clocks, source latency 0), so a chip-level
 analysis with them sees it.
 
@@ -317,26 +318,23 @@ period or 30 ps of that mean, whichever is more: 46.9 ps on ``clk``.
      - own clock report, SS
      - state
    * - full
-     - 87.3 ps, 1 of 883 port registers over
-     - 97.1 ps on ``clk``, 12.9 ps on ``hclk`` (limit 125 ps)
-     - open
+     - 24.6 ps, none of 884 port registers over
+     - 29.4 ps on ``clk``, 15.7 ps on ``hclk`` (limit 125 ps)
+     - met
    * - narrow
-     - 53.3 ps, 1 of 884 port registers over
-     - 57.7 ps on ``clk``, 18.3 ps on ``hclk``
-     - open
+     - 30.2 ps, none of 884 port registers over
+     - 29.8 ps on ``clk``, 16.2 ps on ``hclk``
+     - met
 
-In both outlines the one register over the limit is the last flop of scan
-chain 6, a staging word (``g_bank[1].u_queue.entry_1``) that drives
-``scan_out[6]`` on a slow gated leaf, late by up to 40.4 ps (full, sign-off)
-and 6.4 ps (narrow) beyond what the budgets assume. It is a functional
-register too, but its only path to a port is the scan output, whose shift-mode budget
-is 2.0 ns. Every port register of the functional interfaces is within the
-limit.
+The scan chains begin and end on flops clocked near the registers' mean
+(Scan, below), since a chain's first and last flops are port registers too.
+In the eighth run the last flop of scan chain 6 was the one register over
+the limit in each outline.
 
 Scan
 ----
 
-Full scan: every functional flop is a scan flop (11,819, the eighth run's
+Full scan: every functional flop is a scan flop (11,819, the ninth run's
 ``scan_chains.txt`` and ``make scan-shift``) except the six flops of the
 three reset synchronizers, which need an asynchronous reset and are
 bypassed by ``test_mode``. Clock gates take their test enable from
@@ -370,8 +368,7 @@ bypassed by ``test_mode``. Clock gates take their test enable from
   against their chain's clock, counted from the mean arrival; the
   functional ports keep their functional budgets.
 - ``make scan-shift`` passes on all eight chains of both ECO databases
-  (eighth run). Shift-mode removal is met; the one hold miss, ``scan_in[6]``
-  at FF in the full outline, is listed under Open items.
+  (ninth run). Shift-mode removal and hold are met.
 
 Views
 -----
@@ -426,9 +423,9 @@ Estimates
 - Every timing figure through an SRAM, at every corner, and so the setup
   and hold figures and the Liberty arcs that pass one: the SRAMs have a
   typical view only.
-- Power (95.4 mW full, 95.1 mW narrow, at TT) and so the IR drop (0.83%): the SRAM
+- Power (95.9 mW full, 95.4 mW narrow, at TT) and so the IR drop (0.83%): the SRAM
   power is the typical views' plus the ``macro_mw`` planning figures.
-- The eighth run was one uninterrupted ``make signoff`` from a clean
+- The ninth run was one uninterrupted ``make signoff`` from a clean
   checkout beside the locked limits, and lock passed in both outlines.
 
 Open items
@@ -443,37 +440,27 @@ From README.md (Open items) and ``signoff/pending``, with their runs:
      - figure
      - run
    * - setup at SS (limit 0)
-     - -31.8 ps on 25 endpoints (full): the main reset's second stage to
-       the staging queue gate clones' enables; -39.7 ps on 21 endpoints
-       (narrow): ``stage_data_bank[4]`` to the stage gate clones' enables
-     - eighth
-   * - hold (limit 0)
-     - -7.3 ps at FF on 1 endpoint, ``scan_in[6]`` to a write path
-       register's SI (full); met in the narrow outline (+0.2 ps)
-     - eighth
-   * - port register skew (limit 46.9 ps)
-     - 87.3 ps (full) and 53.3 ps (narrow), on the last flop of scan chain 6
-       (above)
-     - eighth
+     - -23.1 ps on 8 endpoints (full): data bank 6's read into a mask lane's
+       count registers, and a data bank address; -15.6 ps on 3 endpoints
+       (narrow): the halo queue's bank request into data bank 2's address;
+       all through an SRAM, so estimates
+     - ninth
    * - clock slew at TT (limit 60 ps)
-     - 136.2 ps on 8 pins (full), 143.4 ps on 1 pin (narrow), on staging
-       queue gated leaves
-     - eighth
+     - 60.45 ps on 1 pin (full), a staging word on a gated leaf; met in the
+       narrow outline (39.7 ps)
+     - ninth
    * - signal slew at SS (limit 320 ps)
-     - 112 pins, worst 472 ps on a staging gated clock (full); 69 pins,
-       worst 374 ps on clock gate test enables (narrow)
-     - eighth
-   * - capacitance
-     - 1 pin 0.1 fF over its Liberty limit in each outline
-     - eighth
+     - 35 pins, worst 410 ps on a pixel mask register's scan input (full);
+       45 pins, worst 577 ps on staging clock gate test enables (narrow)
+     - ninth
    * - SRAM clock pins (own design target 60 ps)
-     - up to 68.5 ps after the registers' mean at SS (data bank 1, full;
-       data banks 2 and 3 and the chain SRAM, narrow)
-     - eighth
+     - data bank 7 63.3 ps before the registers' mean at SS (full), clocked
+       early for its reads; met in the narrow outline
+     - ninth
    * - main reset fan-out to the clock gate enables
-     - the full outline's worst path; a registered copy of the reset near
-       each unit (one more cycle of reset) is not built
-     - eighth
+     - no longer a failing path; a registered copy of the reset near each
+       unit (one more cycle of reset) is not built
+     - ninth
    * - ECO stage
      - VT swaps only; sizing and buffering on the routed database, routed
        again, extracted 31 ps worse than the swaps alone, and routing only
@@ -483,7 +470,7 @@ From README.md (Open items) and ``signoff/pending``, with their runs:
    * - size (plan about 50,000, limit 100,000)
      - 63,932 cells after synthesis, 56,984 logic cells, about 28% over the
        plan at the smallest ``WINDOWS`` (doc/spec.rst, Size)
-     - eighth
+     - ninth
    * - release port
      - one release every three cycles (a 6x6 window that releases nine
        tiles needs 27 of its 36 cycles)

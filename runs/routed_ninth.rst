@@ -128,3 +128,131 @@ A first form without the LVT step kept that gate in RVT, and it stayed the full 
 -19.7 ps. With it, the full outline's worst endpoint is no longer a clock gate. The narrow outline's is a stage
 gate clone already in SLVT (``u_stage_gate.u_icg_c22``), on the path from ``stage_data_bank`` through the
 room check.
+
+The closing run
+---------------
+
+``make -j2 signoff FLOW_THREADS=6 SIGNOFF_FLAGS=--record`` from a fresh clone of commit 207c709 beside the
+locked limits, started at 20:33 with nothing else of size on the machine, ended at 22:33 (2 h 0 min), with
+exit status 1 for the full outline's own clock report. Both outlines were built from one synthesized netlist
+in the one run. With the same inputs, the full outline repeated the trial's figures at global route exactly;
+the narrow one, at 6 threads against the trial's 4, came out differently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - full
+     - narrow
+   * - clock gates cloned / clones
+     - 46 of 62 / 472
+     - 52 of 62 / 436
+   * - tree stage after repair, setup / hold at SS (estimates)
+     - +10.6 / +6.4 ps
+     - -23.6 / +6.8 ps
+   * - global route: slew pins on the estimates after the stage's repair, after the late slew repair
+     - 34, 16
+     - 4, 27 (three legalizations, two in the stage and the late repair's first, retried with the wider reach, largest moves 28.7 to 32.9 um)
+   * - global route after the late repair, setup WNS / hold at FF
+     - +12.4 / +7.0 ps
+     - +9.6 / +6.1 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - detailed route
+     - 0 markers, 45 min, 13.7 GB
+     - 0 markers, 45 min, 13.5 GB
+   * - routed, flow extraction, setup WNS (TNS) / hold at SS and FF
+     - -26.2 ps (-0.2 ns), -4.8 / -1.1 ps
+     - -24.6 ps (-0.1 ns), +15.7 / -0.9 ps
+   * - ECO stage: cell swaps, clock gates, hold swaps
+     - 23 to SLVT, no clock gate failing, 2 to RVT
+     - 3 to SLVT, no clock gate failing, 1 to RVT
+   * - after the ECO stage, flow extraction
+     - -23.1 ps (-0.1 ns), +8.0 / +0.2 ps
+     - -15.6 ps (under -0.05 ns), +15.7 / +0.3 ps
+
+No clock gate enable failed setup after routing in either outline, so the ECO stage's clock gate swaps had
+nothing to do in this run; the pocket and the late repair had already removed those misses. The worst slack
+still fell by 38.6 ps (full) and 34.2 ps (narrow) from global route to routing.
+
+Sign-off
+~~~~~~~~
+
+``signoff run --record`` on both ECO databases: the full outline ends in SIGNOFF OPEN (slack, clocks and
+electrical open), the narrow one in SIGNOFF FAIL: its slack and electrical are open, and its clocks passed,
+which the pending list, naming clocks for both outlines (``tile_cache*:clocks``), turns into a failure
+("nothing fails under the pending row: remove the row"). The row now names the full outline alone. Every
+other check passed or was not applicable in both (lock, frozen in the narrow outline, DRC, LVS, routing, IR,
+power, equivalence, bench, coverage, mutants, crossings, gate-level simulation, goals). runs/signoff.csv holds
+the recorded figures. Figures are sign-off's, at SS unless named; every figure through an SRAM, and the power
+and IR drop, rest on the typical-only SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full
+     - narrow
+     - eighth run (full / narrow)
+   * - setup
+     - -23.1 ps, 8 endpoints, TNS -0.087 ns
+     - -15.6 ps, 3 endpoints, TNS -0.035 ns
+     - -31.8 / -39.7 ps
+   * - hold
+     - +0.17 ps at FF, met
+     - +0.35 ps at FF, met
+     - -7.3 / +0.2 ps
+   * - signal slew over 320 ps
+     - 35 pins, worst 410 ps
+     - 45 pins, worst 577 ps
+     - 112 / 69 pins, worst 472 / 374 ps
+   * - capacitance
+     - met (worst 13.5 fF against 23.0)
+     - met
+     - 1 pin over / 1 pin over
+   * - clock pin slew at TT, limit 60 ps
+     - 60.45 ps on 1 pin
+     - 39.7 ps, met
+     - 136.2 / 143.4 ps
+   * - port register skew, limit 46.9 ps
+     - 24.6 ps, met
+     - 30.2 ps, met
+     - 87.3 / 53.3 ps
+   * - IR drop (estimate)
+     - 0.83%
+     - 0.83%
+     - 0.83% / 0.83%
+   * - power at TT (estimate)
+     - 95.9 mW
+     - 95.4 mW
+     - 95.4 / 95.1 mW
+
+* Setup: the full outline's worst endpoints are data bank 6's read ``rd_out[117]`` into a mask lane's
+  ``count_groups`` registers (-23.1 ps; the SRAM pin drives 51 fF of wire, and the AND-OR behind it takes
+  237 ps) and the halo queue's ``request_bank[6]`` into data bank 0's address (-13.4 ps). The narrow
+  outline's is ``request_bank[1]`` into data bank 2's address (-15.6 ps).
+* Clock slew: one pin at 60.45 ps at TT, ``g_bank[3].u_queue.entry_0[82]`` on a staging gated leaf (full).
+* Signal slew: the full outline's worst pins are a pixel mask register's scan input (410 ps) and logic
+  cells' inputs; the narrow outline's are the test enables of staging clock gate clones (577 ps), the
+  ``scan_en`` net's far ends. Its slew pins on the estimates rose from 4 to 27 across the late repair, whose
+  legalization was retried with the wider reach.
+
+The own checks of ``make signoff``: scan shift through all 8 chains passes in both outlines, the four-state
+reset simulation passes, the pin comparison passes (720 pins; south, north and west unchanged, east pins on
+the new edge in the same order), the floorplan check passes (utilization 50.3% and 54.7% at placement), the
+SLVT share is 8.63% and 8.42%, and the clock report passes in the narrow outline. In the full outline it fails
+on one SRAM: data bank 7's clock pin is 63.3 ps before the registers' mean at SS against our design target of
+60 ps; the tree stage clocked it early for its reads. Its port registers are within 29.4 ps of their mean.
+
+What is left, and what would act on it
+--------------------------------------
+
+* Setup is now on SRAM reads and bank addresses, a few ps to 23 ps short, and rests on the typical-only
+  SRAM views. A buffer at each SRAM read pin, or the register after it placed nearer the pin, would take the
+  wire off the SRAM's output.
+* The late slew repair's legalization moved cells up to 32.9 um in the narrow outline, which left more
+  slew pins than it mended there. The staging clock gates' test enables need their own buffer tree, near the
+  clones, rather than the far ends of one ``scan_en`` net.
+* The full outline's clock slew miss is 0.45 ps on one staging leaf.
+* Global route to routing still costs 34 to 39 ps of setup, more than the margins allow for.

@@ -61,3 +61,7 @@ ninth_trial,RTL 59813a9,full,5_1 global route (after the late slew and timing re
 ninth_trial,RTL 59813a9,narrow,5_1 global route (after the late slew and timing repair),10.8,,7.0,0,,,trial of fc6f3aa 6ab11c8 77cede6; 5 slew pins on the estimates (23 before); 2 legalizations retried
 ninth_eco_trial,RTL 59813a9,full,6 eco on the eighth run's routed database (flow extraction),-14.1,0.0,0.6,0,,,207c709 clock gate swaps: 18 to SLVT and 1 to LVT; was -31.8
 ninth_eco_trial,RTL 59813a9,narrow,6 eco on the eighth run's routed database (flow extraction),-19.5,-0.1,0.1,0,,,207c709 clock gate swaps: 9 to SLVT; was -39.7
+routed_ninth,RTL 59813a9,full,5_1 global route (after the late repair),12.4,,7.0,0,,,make signoff of 207c709; 34 -> 16 slew pins on the estimates
+routed_ninth,RTL 59813a9,full,6 eco (signoff run),-23.1,-0.087,0.17,0,0,10667,SIGNOFF OPEN; slack clocks electrical open; hold met; 35 slew pins; clock slew 60.45 ps on 1 pin; port skew 24.6 ps met; capacitance met
+routed_ninth,RTL 59813a9,narrow,5_1 global route (after the late repair),9.6,,6.1,0,,,same run and netlist; 4 -> 27 slew pins on the estimates; 3 legalizations retried
+routed_ninth,RTL 59813a9,narrow,6 eco (signoff run),-15.6,-0.035,0.35,0,0,10506,SIGNOFF FAIL only on the stale clocks pending row; slack electrical open; clocks met; hold met; 45 slew pins; frozen pass

@@ -12,72 +12,78 @@ The block is closed flat in ASAP7 at 937.5 ps (1066.7 MHz), about 64,000
 cells (planned at 50,000) and 11 macros, and then again in an outline 5%
 narrower from the same synthesized netlist.
 
-![Placement of the narrow outline, eighth run](runs/layout_narrow.png)
+![Placement of the narrow outline, ninth run](runs/layout_narrow.png)
 
-The figures below come from the eighth run (runs/routed_eighth.rst): one
-`make signoff` from a clean clone of commit c5f723b beside the locked
+The figures below come from the ninth run (runs/routed_ninth.rst): one
+`make signoff` from a clean clone of commit 207c709 beside the locked
 limits, which built both outlines from one synthesized netlist through
 routing and the ECO stage and ran `signoff run --record` on both. Both
-outlines end in SIGNOFF OPEN, with slack, clocks and electrical open, so the
+outlines still miss setup by a few ps and the signal slew limit on a few
+dozen pins, and the full outline one clock pin's slew by 0.45 ps, so the
 block is **not signed off**. Every figure through an SRAM rests on the
-typical-only SRAM views and is an estimate.
+typical-only SRAM views and is an estimate. Release 1.0 (below) carries the
+eighth run's databases; the ninth run's are better in every open class.
 
 ## Targets and results
 
 | target | limit | full outline | narrow outline | run | state |
 |---|---|---|---|---|---|
-| main clock, setup at SS | 937.5 ps | -31.8 ps on 25 endpoints, TNS -0.29 ns | -39.7 ps on 21 endpoints, TNS -0.24 ns | eighth (c5f723b) | open |
-| hold at SS and FF | 0 ps | -7.3 ps at FF on one scan input | +0.2 ps | eighth | open (full), met (narrow) |
-| sustained write rate | 98 beats / 100 cycles | 100.0 | same RTL | `test=workload`, eighth | met |
-| sustained halo rate | 98 beats / 100 cycles | 99.8 (WINDOWS = 4) | same RTL | `test=workload`, eighth | met |
+| main clock, setup at SS | 937.5 ps | -23.1 ps on 8 endpoints, TNS -0.087 ns | -15.6 ps on 3 endpoints, TNS -0.035 ns | ninth (207c709) | open |
+| hold at SS and FF | 0 ps | +0.17 ps (FF) | +0.35 ps (FF) | ninth | met |
+| sustained write rate | 98 beats / 100 cycles | 100.0 | same RTL | `test=workload`, ninth | met |
+| sustained halo rate | 98 beats / 100 cycles | 99.8 (WINDOWS = 4) | same RTL | `test=workload`, ninth | met |
 | halo rate, windows over several tiles | none set; the requirements expect under one beat a cycle below 8 windows | 100.00 beats / 100 cycles over 2x2 and 3x3 tiles at WINDOWS = 4, as at 8; 33 to 71 for windows of two to eight beats at both settings | same RTL | `test=spanning`, `make runs` | measured |
-| first beat on a closed tile | 12 cycles | 12 | same RTL | `test=latency`, eighth | met, no cycle to spare |
-| size | about 50,000 cells (sign-off limit 100,000) | 63,932 cells after synthesis, 56,984 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), eighth | over the plan |
-| SLVT share | 35% | 8.66% of all cells after the ECO stage | 8.32% | `make vt-share`, eighth | met |
-| die area (locked goal) | 33,100 um2 | 218.592 x 151.2 um = 33,051 um2 | 207.36 x 151.2 um = 31,353 um2 (own goal 31,400) | flow/floorplan.tcl, eighth | met |
-| utilization | 50% (full), about 55.5% (narrow) | 50.3% at placement, 55.3% routed | 54.7% at placement, 60.2% routed | floorplan check, eighth | met |
-| pins | south wide buses in lane order, east control, east pins follow the edge | 605 south pins on M5, 115 east pins on M4 | south unchanged, east pins 11.232 um west in the same order | `make pin-compare`, doc/pin_compare.csv, eighth | met |
-| global route overflow | none | 0 | 0 | eighth | met |
-| signal layers | M1 to M7 | routed on M2 to M7 | routed on M2 to M7 | eighth | met |
-| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers; routing, DRC and LVS pass | the same | `signoff run`, eighth | met |
-| static IR drop | 2.5% per rail | 0.83%, power 95.4 mW at TT, estimates | 0.83%, 95.1 mW | `signoff run`, eighth | met |
-| equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass | equiv, rtl and frozen pass | `signoff run`, eighth | met |
-| port register skew | 5% of the period or 30 ps (46.9 ps) | 87.3 ps, one staging word register of 883 | 53.3 ps, one of 884 | `signoff run`, `make clock-report`, eighth | open |
-| clock pin slew at TT | 60 ps | 136.2 ps on 8 pins | 143.4 ps on 1 pin | `signoff run`, eighth | open |
-| signal slew at SS | 320 ps | 112 pins over, worst 472 ps | 69 pins over, worst 374 ps | `signoff run`, eighth | open |
-| capacitance | Liberty limits | 1 pin 0.1 fF over | 1 pin 0.01 fF over at TT | `signoff run`, eighth | open |
-| scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, eighth | met |
-| coverage | 90% of lines and branches | 100% (1,211 lines), 100% (524 branches) | same RTL | `signoff run`, eighth | met, in CI |
-| mutants | 85% of all, 70% in control | 29 of 30, 18 of 20 | same RTL | `signoff run`, eighth | met, 3 survivors explained in doc/testbench.rst |
+| first beat on a closed tile | 12 cycles | 12 | same RTL | `test=latency`, ninth | met, no cycle to spare |
+| size | about 50,000 cells (sign-off limit 100,000) | 63,932 cells after synthesis, 56,984 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), ninth | over the plan |
+| SLVT share | 35% | 8.63% of all cells after the ECO stage | 8.42% | `make vt-share`, ninth | met |
+| die area (locked goal) | 33,100 um2 | 218.592 x 151.2 um = 33,051 um2 | 207.36 x 151.2 um = 31,353 um2 (own goal 31,400) | flow/floorplan.tcl, ninth | met |
+| utilization | 50% (full), about 55.5% (narrow) | 50.3% at placement, 55.7% routed | 54.7% at placement, 60.0% routed | floorplan check, ninth | met |
+| pins | south wide buses in lane order, east control, east pins follow the edge | 605 south pins on M5, 115 east pins on M4 | south unchanged, east pins 11.232 um west in the same order | `make pin-compare`, doc/pin_compare.csv, ninth | met |
+| global route overflow | none | 0 | 0 | ninth | met |
+| signal layers | M1 to M7 | routed on M2 to M7 | routed on M2 to M7 | ninth | met |
+| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers; routing, DRC and LVS pass | the same | `signoff run`, ninth | met |
+| static IR drop | 2.5% per rail | 0.83%, power 95.9 mW at TT, estimates | 0.83%, 95.4 mW | `signoff run`, ninth | met |
+| equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass | equiv, rtl and frozen pass | `signoff run`, ninth | met |
+| port register skew | 5% of the period or 30 ps (46.9 ps) | 24.6 ps, none of 884 over | 30.2 ps, none of 884 over | `signoff run`, `make clock-report`, ninth | met |
+| clock pin slew at TT | 60 ps | 60.45 ps on 1 pin | 39.7 ps | `signoff run`, ninth | open (full), met (narrow) |
+| signal slew at SS | 320 ps | 35 pins over, worst 410 ps | 45 pins over, worst 577 ps | `signoff run`, ninth | open |
+| capacitance | Liberty limits | none over | none over | `signoff run`, ninth | met |
+| scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, ninth | met |
+| coverage | 90% of lines and branches | 100% (1,211 lines), 100% (524 branches) | same RTL | `signoff run`, ninth | met, in CI |
+| mutants | 85% of all, 70% in control | 29 of 30, 18 of 20 | same RTL | `signoff run`, ninth | met, 3 survivors explained in doc/testbench.rst |
 
-The eighth run gained on the sixth (the last full sign-off before it) in
-every open class: setup from -63.1 / -57.9 ps, hold in the narrow outline
-from -18.3 ps, and slew from 295 / 330 pins. The clock slew and port skew
-misses grew and moved to the staging queues' gated leaves.
+Against the eighth run, setup went from -31.8 / -39.7 ps to -23.1 /
+-15.6 ps, hold is met in both outlines, port register skew and capacitance
+are met, the clock slew misses fell from 136.2 / 143.4 ps to one pin at
+60.45 ps in the full outline, and the slew misses from 112 / 69 pins to
+35 / 45. The narrow outline's worst slew pin got worse (374 to 577 ps, on
+clock gate test enables). The narrow run's verdict is SIGNOFF FAIL rather
+than OPEN only because its clocks passed while the pending list still
+named them for both outlines; the list now names them for the full outline
+alone.
 
 ## Open items
 
 Each is in signoff/pending with its figure, cause and the attempts made.
 
-- Setup at SS: the worst endpoints in both outlines are clock gate clone
-  enables. In the full outline the main reset's second stage drives them;
-  the registered copy of the reset near each unit would cut that path, at
-  one more cycle of reset, and is not built. In the narrow outline
-  `stage_data_bank[4]` drives the stage gate clones across the core.
-- Hold at FF: one scan input in the full outline, -7.3 ps.
-- Clock slew at TT and port register skew: gated leaves of the staging
-  queues, whose clones still leave leaf nets too long once routed. The one
-  port register over the skew limit in each outline is the last flop of
-  scan chain 6, which drives `scan_out[6]` from such a leaf.
-- Signal slew at SS: 112 and 69 pins, the worst on a staging gated clock
-  (full) and on clock gate test enables (narrow).
-- Own clock report: the staging word register above, and late SRAM clock
-  pins up to 68.5 ps after the registers' mean against our design target of
-  60 ps.
-- The ECO stage only swaps VT views. Sizing and buffering on the routed
-  database, routed again, extracted 31 ps worse than the swaps alone, and
-  routing only the changed nets stops in OpenROAD's router on DRT-1231
-  (runs/eco_repair.rst).
+- Setup at SS: -23.1 ps (full) on data bank 6's read into a mask lane's
+  count register and a data bank address, and -15.6 ps (narrow) on the
+  halo queue's bank request into data bank 2's address. Both run through
+  an SRAM, so they rest on the typical-only SRAM views.
+- Clock slew at TT: one staging word's clock pin at 60.45 ps in the full
+  outline.
+- Signal slew at SS: 35 and 45 pins, the worst on a pixel mask register's
+  scan input (full) and on staging clock gate test enables (narrow).
+- Own clock report, full outline: data bank 7's clock pin 63.3 ps before
+  the registers' mean against our design target of 60 ps; it is clocked
+  early for its reads by the tree stage.
+- The registered copy of the main reset near each unit is not built. No
+  clock gate enable missed setup after routing in the ninth run, so the
+  reset-to-clock-gate paths of the eighth run no longer call for it.
+- The ECO stage swaps VT views only, clock gates among them. Sizing and
+  buffering on the routed database, routed again, extracted 31 ps worse than
+  the swaps alone, and routing only the changed nets stops in OpenROAD's
+  router on DRT-1231 (runs/eco_repair.rst).
 - `make signoff` needs about 35 GB at its peak (two sign-off runs side by
   side). A detailed route beside it can be ended by the kernel for memory.
 - The cell count is about 28% over the plan's 50,000 at the smallest
@@ -86,19 +92,33 @@ Each is in signoff/pending with its figure, cause and the attempts made.
 
 ## Release
 
-Version 1.0 is commit 6cee85b, tagged `v1.0`. Its design and flow are those of
-commit c5f723b, and its figures are the eighth run's `make signoff`
-(runs/routed_eighth.rst, runs/signoff.csv); the commits after c5f723b
-change only documents, run records and the list of open items. Signed off: nothing, since both
-outlines end in SIGNOFF OPEN. Met at sign-off: everything in the table
-marked met, among them lock, DRC, LVS, routing, IR drop, equivalence, the
-frozen netlist of the narrow outline, bench, coverage and mutants. Not met:
-setup, hold (full outline), clock slew, port register skew, signal slew and
-capacitance, and our own SRAM clock target. The hand-off views are built by
+Version 1.1 is the commit tagged `v1.1`. Its design and flow are those of
+commit 207c709, and its figures are the ninth run's `make signoff`
+(runs/routed_ninth.rst, runs/signoff.csv); the commits after 207c709
+change only documents, comments, run records and the list of open items.
+Signed off: nothing, since both outlines still miss setup and the signal
+slew limit. Met at sign-off: everything in the table marked met, among
+them lock, DRC, LVS, routing, IR drop, equivalence, hold, port register
+skew, capacitance, the clocks of the narrow outline, the frozen netlist of
+the narrow outline, bench, coverage and mutants. Not met: setup, signal
+slew, the clock slew of one pin in the full outline, and our own SRAM
+clock target in the full outline. The hand-off views are built by
 `make views views-narrow` from the ECO databases. `signoff run --release`
-on both configurations from the tagged commit ends in SIGNOFF FAIL with the
-same three classes failing and lock and record passing
-(runs/release_1_0.rst).
+on both configurations from the tagged commit is recorded in
+runs/release_1_1.rst.
+
+Version 1.0 is commit 6cee85b, tagged `v1.0`, with the eighth run's
+figures (runs/routed_eighth.rst); its release run ended in SIGNOFF FAIL on
+slack, clocks and electrical in both outlines (runs/release_1_0.rst).
+
+Changes since 1.0, all in the flow and each for a cause read in the eighth
+run (runs/routed_ninth.rst): the pocket between data bank 7 and the chain
+memory has no rows (`flow/pocket.tcl`); slew and capacitance are repaired
+again after the global route's timing repair, and its legalization is
+retried with a wider reach (`flow/global_route_post.tcl`,
+`flow/global_route.tcl`); each scan chain begins and ends on a flop clocked
+near the registers' mean (`flow/scan.tcl`); the ECO stage swaps clock gates
+whose enables miss setup (`flow/eco.tcl`).
 
 ## RTL freeze
 
@@ -128,7 +148,7 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make routed routed-narrow` | clock tree, routing, fill and GDS of both outlines |
 | `make eco eco-narrow` | the ECO stage on each routed database (VT swap on failing setup paths, then of clock gates whose enables fail setup, one at a time, and back on hold paths, which moves no wire, flow/eco.tcl), then its final report and GDS; sign-off, the own checks and the views read its database |
 | `make views views-narrow` | hand-off views in build/views/ from the ECO databases: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, and each mode's constraints resolved into a stand-alone SDC (doc/integration.rst) |
-| `make signoff` | both outlines from a clean checkout through the ECO stage, then `signoff run` on both and the project's own checks of both ECO databases side by side (2 h 8 min at `-j2 FLOW_THREADS=6` with nothing beside it in the eighth run, and about 35 GB at the sign-off peak); `SIGNOFF_FLAGS=--record` keeps the figures in runs/signoff.csv |
+| `make signoff` | both outlines from a clean checkout through the ECO stage, then `signoff run` on both and the project's own checks of both ECO databases side by side (2 h 0 min at `-j2 FLOW_THREADS=6` with nothing beside it in the ninth run, and about 35 GB at the sign-off peak); `SIGNOFF_FLAGS=--record` keeps the figures in runs/signoff.csv |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain of a database, four-state reset simulation of the RTL |
 | `make clock-report`, `make vt-share`, `make pin-compare` | skew and insertion at port registers and SRAM clock pins, SLVT share, pin table between the outlines (committed as doc/pin_compare.csv) |
 | `make layout-pictures` | the placement pictures of both ECO databases, runs/layout_*.png |
