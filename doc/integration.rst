@@ -92,8 +92,8 @@ Routing layers and blockages
 
 The abstract LEF is written with ``write_abstract_lef
 -bloat_occupied_layers``, so it carries one obstruction per layer, M1 to
-M8, over the whole block (x from 2.16 um to the east die edge, y from 0 to
-151.09 um in the full outline and 151.06 um in the narrow one). The west
+M8 and the six VT implant layers (LVTN to SLVTP), over the whole block (x from 2.16 um to the east die edge, y from 0 to
+151.043 um in the full outline and 151.169 um in the narrow one, ninth run). The west
 2.16 um margin is not obstructed.
 
 Signal wire length after routing (ninth run, sign-off report) is
@@ -375,8 +375,8 @@ Views
 
 ``make views`` (full) and ``make views-narrow`` (``flow/views.mk``) write
 the hand-off views into ``build/views/full`` and ``build/views/narrow``
-from the ECO databases. They were built in the eighth run's clone, at
-commit c5f723b, from its ECO databases, with no error.
+from the ECO databases. They were built in the ninth run's clone, at
+commit 207c709, from its ECO databases, with no error.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +411,7 @@ commit c5f723b, from its ECO databases, with no error.
   parasitics and writes it back resolved. The port budgets then count from
   a named register's clock pin (``-reference_pin``). The target fails if a
   written SDC still sources a file or names a tool's folder.
-- The Liberty ``area`` (22,640.0 um2 full, 22,600.1 um2 narrow) is the sum
+- The Liberty ``area`` (22,714.8 um2 full, 22,554.1 um2 narrow, ninth run) is the sum
   of the instances' areas, not the footprint; place by the LEF's ``SIZE``.
 - Every Liberty arc through an SRAM rests on the typical-only SRAM views
   (derated by 10% in the constraints) and is an estimate. The Liberty
