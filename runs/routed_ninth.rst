@@ -254,5 +254,10 @@ What is left, and what would act on it
 * The late slew repair's legalization moved cells up to 32.9 um in the narrow outline, which left more
   slew pins than it mended there. The staging clock gates' test enables need their own buffer tree, near the
   clones, rather than the far ends of one ``scan_en`` net.
+* In the full outline, read on its ECO database after the run, several of the slew nets join cells deep in
+  different bank channels: ``place13915``, a BUFx5 at (126.4, 61.0) um, drives 8 loads spread from x = 62.9
+  to 188.9 um at y = 115 to 131 um, inside the channels, and ``place14490`` at (184.0, 85.9) um drives 8
+  loads at x = 98 to 102 um. Logic kept near the mouths of the channels, or the channels kept for the
+  banks' own pins, would shorten them.
 * The full outline's clock slew miss is 0.45 ps on one staging leaf.
 * Global route to routing still costs 34 to 39 ps of setup, more than the margins allow for.

@@ -18,11 +18,11 @@ The figures below come from the ninth run (runs/routed_ninth.rst): one
 `make signoff` from a clean clone of commit 207c709 beside the locked
 limits, which built both outlines from one synthesized netlist through
 routing and the ECO stage and ran `signoff run --record` on both. Both
-outlines still miss setup by a few ps and the signal slew limit on a few
-dozen pins, and the full outline one clock pin's slew by 0.45 ps, so the
-block is **not signed off**. Every figure through an SRAM rests on the
-typical-only SRAM views and is an estimate. Release 1.0 (below) carries the
-eighth run's databases; the ninth run's are better in every open class.
+outlines still miss setup (by 23.1 and 15.6 ps) and the signal slew limit
+on a few dozen pins, and the full outline one clock pin's slew by 0.45 ps,
+so the block is **not signed off**. Every figure through an SRAM rests on
+the typical-only SRAM views and is an estimate. Release 1.1 (below) carries
+the ninth run's databases, release 1.0 the eighth run's.
 
 ## Targets and results
 
@@ -141,7 +141,7 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 
 | command | does |
 |---|---|
-| `make ci-test` | the test command, which CI runs as `make -j3 ci-test FLOW_THREADS=5` (18 minutes in CI at commit 33be93f, and 27 minutes from a clean clone with an empty HOME at commit 3ef4eb2 beside two detailed routes): `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement of both outlines with its stage checks and the floorplan check (each also shown to fail on bad inputs), and `signoff run --early` on both placed databases |
+| `make ci-test` | the test command, which CI runs as `make -j3 ci-test FLOW_THREADS=5` (16 minutes from a clean clone with an empty HOME at commit f570939 with nothing beside it, 15.5 minutes in CI at commit 8eec5e9): `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement of both outlines with its stage checks and the floorplan check (each also shown to fail on bad inputs), and `signoff run --early` on both placed databases |
 | `make runs` | the twelve bench runs and the multi-tile rate run (`test=spanning`), quickly |
 | `make model` | the Murphi models (outside CI) |
 | `make placed placed-narrow` | synthesis and placement of both outlines |
