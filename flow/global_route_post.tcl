@@ -19,6 +19,18 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_drv "after the slew repair"
 
+# A legalization retried with the wider reach moves cells up to about 30 um, and the nets it stretches are
+# not repaired again: in the ninth run's narrow outline the slew pins on the estimates rose from 4 to 27 across
+# the repair above. A second repair, without margin, takes what the legalization left.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    global_route -start_incremental
+    repair_design -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair2.rpt
+    estimate_parasitics -global_routing
+    report_drv "after a second slew repair without margin"
+}
+
 global_route -start_incremental
 repair_timing_helper
 detailed_placement

@@ -261,3 +261,38 @@ What is left, and what would act on it
   banks' own pins, would shorten them.
 * The full outline's clock slew miss is 0.45 ps on one staging leaf.
 * Global route to routing still costs 34 to 39 ps of setup, more than the margins allow for.
+
+After the run: a second slew repair, judged at global route
+-----------------------------------------------------------
+
+The narrow outline's slew pins on the estimates rose from 4 to 27 across the late slew repair, whose
+legalization was retried with the wider reach and moved cells up to 32.9 um; nothing repaired the nets that
+those moves stretched. ``flow/global_route_post.tcl`` now repairs slew and capacitance a second time, without
+margin, when any pin is still over the limit after the first repair. Trial from the ninth run's tree-stage
+databases (``4_cts.odb`` of both outlines, the global-route stage alone, run again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, on the global route's estimates
+     - full
+     - narrow
+   * - slew pins after the stage's repair
+     - 34
+     - 7
+   * - after the first late repair (20% margin)
+     - 16
+     - 9 (its legalization retried with the wider reach)
+   * - after the second late repair (no margin)
+     - 1
+     - 0 (its legalization retried too)
+   * - after the timing repair that follows: setup WNS / hold at FF
+     - +12.4 / +7.0 ps
+     - +12.4 / +7.1 ps
+   * - the ninth run at the same point
+     - 16 pins, +12.4 / +7.0 ps
+     - 27 pins, +9.6 / +6.1 ps
+
+The narrow trial's stage repair left 7 pins against the run's 4, so it did not repeat the run up to the hook
+exactly. The change has not been through detailed routing or sign-off: release 1.1 and the figures above
+are from the flow without it (207c709).

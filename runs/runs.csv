@@ -67,3 +67,5 @@ routed_ninth,RTL 59813a9,narrow,5_1 global route (after the late repair),9.6,,6.
 routed_ninth,RTL 59813a9,narrow,6 eco (signoff run),-15.6,-0.035,0.35,0,0,10506,SIGNOFF FAIL only on the stale clocks pending row; slack electrical open; clocks met; hold met; 45 slew pins; frozen pass
 release_1_1,RTL 59813a9,full,signoff run --release (ninth run's databases),-23.1,-0.087,0.17,0,0,10667,SIGNOFF FAIL; slack clocks electrical; lock and record pass; tag v1.1 at 6b83833; a first start beside make views-narrow was ended by the kernel for memory
 release_1_1,RTL 59813a9,narrow,signoff run --release (ninth run's databases),-15.6,-0.035,0.35,0,0,10506,SIGNOFF FAIL; slack electrical; clocks pass; lock record and frozen pass
+ninth_slew2_trial,RTL 59813a9,full,5_1 global route (second late slew repair),12.4,,7.0,0,,,trial from the ninth run's 4_cts.odb; slew pins on the estimates 34 -> 16 -> 1
+ninth_slew2_trial,RTL 59813a9,narrow,5_1 global route (second late slew repair),12.4,,7.1,0,,,trial from the ninth run's 4_cts.odb; slew pins on the estimates 7 -> 9 -> 0; legalizations retried

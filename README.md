@@ -107,6 +107,13 @@ clock target in the full outline. The hand-off views are built by
 on both configurations from the tagged commit is recorded in
 runs/release_1_1.rst.
 
+After release 1.1, `flow/global_route_post.tcl` repairs slew a second time,
+without margin, where the first late repair's legalization left pins over
+the limit. It is judged at global route only (1 and 0 slew pins on the
+estimates against 16 and 27, timing unchanged; runs/routed_ninth.rst) and
+has not been through a closing `make signoff`; the figures above are from
+the flow without it.
+
 Version 1.0 is commit 6cee85b, tagged `v1.0`, with the eighth run's
 figures (runs/routed_eighth.rst); its release run ended in SIGNOFF FAIL on
 slack, clocks and electrical in both outlines (runs/release_1_0.rst).
