@@ -133,9 +133,28 @@ foreach entry $sram_clock_pins {
 # Two passes, since a third swung the data banks back and forth. An SRAM is never clocked later: its inputs
 # need their own hold time at the macro's edge, where there is little room for hold buffers, and a data bank
 # clocked later kept a 16.6 ps hold miss on its write data after the tree stage's repair.
+#
+# Our design target keeps every SRAM clock pin within 60 ps of all registers' mean at SS (make clock-report). The
+# shift is relative to the SRAM's own arrival, and two passes add up, so in the ninth run data bank 7 ended 63.3
+# ps before the mean once routed. The earliest target is therefore also bounded by the registers' mean: an SRAM's
+# clock pin is aimed no earlier than sram_offset_max before it, 5 ps inside the design target for the extraction.
 set sram_shift_min 10.0
 set sram_shift_max 60.0
+set sram_offset_max 55.0
 set sram_tap_reach 50.0
+
+proc register_clock_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {!$count} { error "clock_repair: no register clock pin with an arrival on clk" }
+    return [expr {$sum / $count}]
+}
 
 proc sram_slacks {inst_name} {
     set read inf
@@ -170,6 +189,8 @@ proc clock_taps {block root} {
 
 for {set pass 1} {$pass <= 2} {incr pass} {
     set moved 0
+    set stripped 0
+    set register_mean [register_clock_mean]
     foreach entry $sram_clock_pins {
         lassign $entry inst_name root
         lassign [sram_slacks $inst_name] read write
@@ -177,6 +198,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set shift [expr {($read - $write) / 2.0}]
         if {$shift > -$sram_shift_min} continue
         set shift [expr {max(-$sram_shift_max, min($sram_shift_max, $shift))}]
+
+        set pin_arrival [get_property [get_pins -of_objects [get_cells $inst_name] -filter "name==clk"] arrival_max_rise]
 
         # repeaters between the SRAM's own buffer and its pin
         set inst [$block findInst $inst_name]
@@ -191,6 +214,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             if {[string match {sram_clkbuf_*} [$driver getName]]} break
             if {![string match {BUF*} [[$driver getMaster] getName]]} { error "clock_repair: $inst_name/clk behind [$driver getName]" }
             set feed [[$driver findITerm A] getNet]
+            incr stripped
             $pin disconnect
             $pin connect $feed
             if {[llength [$net getITerms]] == 1} {
@@ -200,7 +224,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
         set buffer $driver
         set feed_pin [get_pins -of_objects [get_cells [$buffer getName]] -filter "name==A"]
-        set target [expr {[get_property $feed_pin arrival_max_rise] + $shift}]
+        set feed_arrival [get_property $feed_pin arrival_max_rise]
+        set target [expr {$feed_arrival + $shift}]
+        # the pin follows the feed by the buffer and wire between them
+        set earliest [expr {$register_mean - $sram_offset_max - ($pin_arrival - $feed_arrival)}]
+        if {$target < $earliest} {
+            puts [format "clock_repair: pass %d, %s clock %+.1f ps held at %.1f ps before the registers' mean (%.1f ps)" \
+                $pass $inst_name $shift $sram_offset_max $register_mean]
+            set target $earliest
+        }
+        # held where it is: its repeaters, taken out above, are laid again below
+        if {$target >= $feed_arrival - 1.0} continue
 
         lassign [$pin getAvgXY] found pin_x pin_y
         set best ""
@@ -211,7 +245,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
                 lassign [$iterm getAvgXY] found x y
                 if {!$found} { lassign [[$iterm getInst] getLocation] x y }
                 set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-                if {$distance > $sram_tap_reach} continue
+                if {$distance > $sram_tap_reach || $arrival < $earliest} continue
                 # 1 ps off the target weighs like 1 um of wire
                 set cost [expr {abs($arrival - $target) + $distance}]
                 if {$cost < $best_cost} {
@@ -234,7 +268,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         puts [format "clock_repair: pass %d, %s read %.1f ps, write %.1f ps, clock %+.1f ps, fed from %s (%.1f ps), %.1f um away" \
             $pass $inst_name $read $write $shift [$best getName] $best_arrival $distance]
     }
-    if {!$moved} break
+    if {!$moved && !$stripped} break
     global_connect
     legalize
     estimate_parasitics -placement
