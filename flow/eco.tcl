@@ -13,10 +13,15 @@ proc report_timing_state {stage} {
     puts [format "eco: %s, setup %.1f ps (total %.1f ns) at slow, hold %.1f ps at slow and %.1f ps at fast" $stage \
         [sta::worst_slack -max -corner slow] [expr {[sta::total_negative_slack -max -corner slow] / 1000.0}] \
         [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+    puts [format "eco: %s, %d slew and %d capacitance violations" $stage [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
 }
 
-read_spef -corner slow $::env(RESULTS_DIR)/6_0_routed.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_0_routed.spef
+# Each loaded corner reads the same extraction: SS and FF for timing, TT for the clock pin slew.
+proc read_extraction {file} {
+    foreach corner $::env(CORNERS) { read_spef -corner $corner $file }
+}
+read_extraction $::env(RESULTS_DIR)/6_0_routed.spef
 report_timing_state before
 
 # VT SWAP ON FAILING PATHS
@@ -223,18 +228,311 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: $slowed_total cells to RVT on hold paths"
 
-# NO REPAIR AFTER THE SWAPS
-# Sizing and buffering on the routed database, with the block routed again from a new global route, reached
-# -11.6 ps on its estimates in the full outline and -55.1 ps once the new wires were extracted, against -24.0 ps
-# after the swaps alone (runs/eco_repair.rst). Routing only the changed nets stops in OpenROAD's router
-# (DRT-1231). The stage therefore keeps every wire.
+# CLOCK PIN SLEW AT TT
+# Sign-off limits the slew at every clock pin to 60 ps at TT, which the tree stage meets on its estimates. A
+# long leaf can end a little over it once extracted: in the ninth run one staging register's clock pin, 39 um
+# from the repeater that drives it and one other register, read 60.45 ps. The stage therefore loads the typical
+# corner too and reads the routed extraction there, which gave sign-off's figure to the hundredth. The driver of
+# each clock net with a clock pin (register, clock gate or SRAM clock input) over clock_slew_target at TT takes
+# its SLVT view: same size, pins and metal, so no wire moves, and a sharper output edge. A swap is taken back if
+# the worst hold slack at SS or FF falls below zero and below what it was, since its sinks are clocked a little
+# earlier.
+set clock_slew_target 59.0
+set typical [sta::find_scene typical]
+if {$typical eq "NULL" || $typical eq ""} { error "eco: the typical corner is not loaded (CORNERS '$::env(CORNERS)')" }
+
+proc clock_slews_at_tt {block scene} {
+    # {worst pin, worst slew, dict of driver name -> {driver, worst clock pin slew}} over the clock nets. A
+    # repeater's input inside the tree is not a clock pin.
+    set drivers [dict create]
+    set worst 0.0
+    set worst_pin ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[[$iterm getInst] getMaster] isBlock]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $sinks]} continue
+        set net_worst 0.0
+        foreach iterm $sinks {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] != 1} { error "eco: no timing pin for [[$iterm getInst] getName]" }
+            foreach vertex [$pin vertices] {
+                foreach rf {rise fall} {
+                    set slew [$vertex slew_scenes_string $rf [list $scene] max 0 3]
+                    if {![string is double -strict $slew]} { error "eco: unread slew '$slew' at [get_full_name $pin]" }
+                    if {$slew > $net_worst} { set net_worst $slew }
+                    if {$slew > $worst} {
+                        set worst $slew
+                        set worst_pin [get_full_name $pin]
+                    }
+                }
+            }
+        }
+        dict set drivers [$driver getName] [list $driver $net_worst]
+    }
+    return [list $worst_pin $worst $drivers]
+}
+
+lassign [clock_slews_at_tt $block $typical] worst_pin worst_slew drivers
+puts [format "eco: worst clock pin slew at TT %.2f ps (%s)" $worst_slew $worst_pin]
+set clock_swaps 0
+dict for {name entry} $drivers {
+    lassign $entry db_inst slew
+    if {$slew <= $clock_slew_target} continue
+    set master [[$db_inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} {
+        puts [format "eco: clock driver %s (%s) has a clock pin at %.2f ps at TT and no faster view" $name $master $slew]
+        continue
+    }
+    set inst [get_cells $name]
+    set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    replace_cell $inst $twin
+    set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    if {$hold_after < 0 && $hold_after < $hold_before - 0.05} {
+        replace_cell $inst $master
+        puts [format "eco: clock driver %s not to %s, hold %.1f ps after the swap" $name $twin $hold_after]
+        continue
+    }
+    incr clock_swaps
+    puts [format "eco: clock driver %s %s to %s, its worst clock pin at %.2f ps at TT" $name $master $twin $slew]
+}
+lassign [clock_slews_at_tt $block $typical] worst_pin worst_slew drivers
+puts [format "eco: %d clock drivers to SLVT, worst clock pin slew at TT %.2f ps (%s)" $clock_swaps $worst_slew $worst_pin]
+report_timing_state "after the clock drivers"
+
+# REPAIR ON THE ROUTED DATABASE
+# What the swaps leave (slew, capacitance, setup, hold) is repaired by sizing and buffering, and only the nets
+# that the repair touches are routed again; every other wire stays. The placement estimates are made first and
+# the extraction is read over them, so that every net the repair leaves alone keeps its extracted parasitics
+# and only new or changed nets are estimated. Every cell that the repair neither adds nor resizes is locked
+# while the legalizer places the new and resized ones, so that no other cell moves.
+#
+# The seventh run's trial of this repair routed every signal net again from a new global route and came out
+# 31 ps worse than the swaps alone (runs/eco_repair.rst). With only the changed nets routed, on the ninth run's
+# databases, setup once extracted came within 1.3 ps of the repair's own estimate (runs/eco_routed.rst).
+set eco_slew_margin 10
+set eco_setup_margin 5.0
+set eco_hold_margin 5.0
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+estimate_parasitics -placement
+read_extraction $::env(RESULTS_DIR)/6_0_routed.spef
+report_timing_state "repair start"
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] { dict set pins_before [$net getName] [llength [$net getITerms]] }
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+report_timing_state "after repair_design"
+
+# LONG NETS LEFT OVER THE SLEW LIMIT
+# repair_design leaves a net whose driver it may not resize (scan flops are outside its cell list) and whose
+# placement estimate is short, while its routed wire detours: in the ninth run a staging word's QN drove a pixel
+# mask register's scan input 39.5 um away, round the chain memory, at 409 ps. Each net still over the limit on
+# the extraction gets a buffer for its loads more than far_load um from the driver, placed halfway to them.
+set far_load 10.0
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![string match {*VIOLATED*} $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+            error "eco: unread slew report line '$line'"
+        }
+        lappend pins $name
+    }
+    return $pins
+}
+set long_nets [dict create]
+foreach name [slew_violators] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} { error "eco: no pin $name" }
+    set sta_net [get_nets -of_objects $pin]
+    set net [sta::sta_to_db_net $sta_net]
+    dict set long_nets [$net getName] [list $net $sta_net]
+}
+set long_buffers 0
+dict for {net_name entry} $long_nets {
+    lassign $entry net sta_net
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} { lassign [[$driver getInst] getLocation] dx dy }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        if {[ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] <= $far_load} continue
+        lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {![llength $far]} {
+        puts "eco: net $net_name is over the slew limit with no load beyond $far_load um"
+        continue
+    }
+    set x [ord::dbu_to_microns [expr {($dx + $sum_x / [llength $far]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($dy + $sum_y / [llength $far]) / 2}]]
+    # Without its own names, insert_buffer crashed in OpenROAD's name maker.
+    incr long_buffers
+    insert_buffer -net $sta_net -load_pins $far -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name eco_long_buf_$long_buffers -net_name eco_long_net_$long_buffers
+    puts [format "eco: net %s over the slew limit, a buffer at %.1f %.1f um for its %d far loads" $net_name $x $y [llength $far]]
+}
+report_timing_state "after $long_buffers buffers on long nets"
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+report_timing_state "after setup repair"
+repair_timing -hold -hold_margin $eco_hold_margin
+report_timing_state "after hold repair"
+
+# A cell that kept its master or only took another VT view (same size and pins) stays where it is.
+set locked {}
+set vt_suffix {_ASAP7_75t_(R|L|SL)$}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set master_before [lindex [dict get $cells_before $name] 0]
+    if {[regsub $vt_suffix $master_before {}] ne [regsub $vt_suffix [[$inst getMaster] getName] {}]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when it is new, when its pin count changed, or when it joins an added, resized or moved
+# cell. The list of changed cells is kept in the stage's reports.
+set changed_cells {}
+set report [open $::env(REPORTS_DIR)/6_0_eco_changes.txt w]
+puts $report "# cells that the routed repair added, resized or moved (name, master before -> after, x y before -> after, um)"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+    # A VT swap in place (same size, pins and metal) keeps its wires.
+    if {[dict exists $cells_before $name]} {
+        set before [dict get $cells_before $name]
+        if {[lrange $before 1 end] eq [lrange $now 1 end] &&
+            [regsub $vt_suffix [lindex $before 0] {}] eq [regsub $vt_suffix [lindex $now 0] {}]} {
+            puts $report "[$inst getName] [lindex $before 0] -> [lindex $now 0] in place, wires kept"
+            continue
+        }
+    }
+    lappend changed_cells $inst
+    set before [expr {[dict exists $cells_before $name] ? [dict get $cells_before $name] : {new - - -}}]
+    puts $report [format "%s %s -> %s %s %s -> %.3f %.3f" $name [lindex $before 0] [lindex $now 0] \
+        [expr {[lindex $before 1] eq "-" ? "-" : [ord::dbu_to_microns [lindex $before 1]]}] \
+        [expr {[lindex $before 2] eq "-" ? "-" : [ord::dbu_to_microns [lindex $before 2]]}] \
+        [ord::dbu_to_microns [lindex $now 1]] [ord::dbu_to_microns [lindex $now 2]]]
+}
+close $report
+
+proc net_to_route {net} {
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} return
+    set name [$net getName]
+    if {[dict exists $::nets_to_route $name]} return
+    dict set ::nets_to_route $name $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    grt::add_net_to_route $net
+}
+
+set nets_to_route [dict create]
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] { net_to_route [$iterm getNet] }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        net_to_route $net
+    }
+}
+puts "eco: [llength $changed_cells] cells added, resized or moved, [dict size $nets_to_route] nets to route again"
+
+# ROUTE OF THE LISTED NETS
+# Only they are routed globally: every other net keeps the guides that its wires were routed in. A detailed
+# route can stop on an untouched net beside a new cell, which it found broken (DRT-0206) or whose pin it found
+# without access point (DRT-1231). It then writes nothing to the database, and its error names only the
+# message's number: the nets are read from the stage's log, lose their wires too, and the route is run again,
+# at most three times. Routing the nets of every cell within 1 um of a changed cell instead, 1,600 to 2,100
+# nets, stopped on a pin without access point, and at 3 um the route took a clock pin to 80 ps at TT
+# (runs/eco_routed.rst).
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
+    OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} { lappend route_args $flag $::env($variable) }
+}
+set stage_log [file join $::env(LOG_DIR) 6_0_eco.log]
+if {![file exists $stage_log]} { error "eco: no stage log $stage_log to read a stopped route from" }
+for {set attempt 1} {1} {incr attempt} {
+    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+    set unguided 0
+    dict for {name net} $nets_to_route {
+        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unguided }
+    }
+    if {$unguided} { error "eco: $unguided of the nets to route have no guides after the global route" }
+    set log_offset [file size $stage_log]
+    if {![catch {detailed_route {*}$route_args} message]} break
+    if {$attempt == 3} { error "eco: the detailed route stopped three times, last on $message" }
+    set log [open $stage_log]
+    seek $log $log_offset
+    set text [read $log]
+    close $log
+    set named {}
+    foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: the router named net $name, which is not in the database" }
+        lappend named $name
+        net_to_route $net
+    }
+    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} { error "eco: the router named pin $name, which is not in the database" }
+        lappend named $name
+        net_to_route [$iterm getNet]
+    }
+    if {![llength $named]} { error "eco: the detailed route stopped on $message and its log names no net or pin" }
+    puts "eco: route attempt $attempt stopped on $message at [join $named {, }]; those nets are routed again"
+}
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# The swaps leave every wire in place, which an extraction after them shows.
+# The stage's own figures on a new extraction of the block as written. The final report extracts again for
+# sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
-read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_after.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco_after.spef
+read_extraction $::env(RESULTS_DIR)/6_0_eco_after.spef
 report_timing_state after
+lassign [clock_slews_at_tt $block $typical] worst_pin worst_slew drivers
+puts [format "eco: after, worst clock pin slew at TT %.2f ps (%s)" $worst_slew $worst_pin]
+report_check_types -max_slew -max_capacitance -violators

@@ -94,10 +94,12 @@ routed-narrow: placed-narrow
 	cd $(narrow_build) && $(narrow_orfs) finish
 
 # ECO ON THE ROUTED DATABASE
-# The last timing misses are repaired on a copy of the routed database, as a variant of its own, which then
-# gets the flow's final report and GDS. The repair swaps cells on failing paths to their SLVT views, which
-# moves no wire (flow/eco.tcl). The base variant keeps the routed database that make rebuilds, and sign-off,
-# the own checks and the hand-off views read the ECO variant.
+# The last misses are repaired on a copy of the routed database, as a variant of its own, which then gets the
+# flow's final report and GDS (flow/eco.tcl): VT swaps on failing paths and on clock drivers over the clock slew
+# limit at TT, which move no wire, then sizing and buffering with only the changed nets routed again. The stage
+# loads the typical corner besides SS and FF for the clock pin slew. The base variant keeps the routed database
+# that make rebuilds, and sign-off, the own checks and the hand-off views read the ECO variant.
+eco_corners := CORNERS='slow fast typical'
 eco_results := results/asap7/tile_cache/eco
 eco_start = mkdir -p $(1)/$(eco_results) && \
 	cp $(1)/$(stage_results)/6_1_fill.odb $(1)/$(eco_results)/6_0_routed.odb && \
@@ -106,12 +108,12 @@ eco_start = mkdir -p $(1)/$(eco_results) && \
 
 eco: routed
 	$(call eco_start,$(full_build))
-	cd $(full_build) && $(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cd $(full_build) && $(orfs) $(eco_corners) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cd $(full_build) && $(orfs) FLOW_VARIANT=eco do-6_report do-gds
 
 eco-narrow: routed-narrow
 	$(call eco_start,$(narrow_build))
-	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cd $(narrow_build) && $(narrow_orfs) $(eco_corners) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco do-6_report do-gds
 
 # STAGE CHECKS ON BAD INPUTS
