@@ -229,53 +229,48 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "eco: $slowed_total cells to RVT on hold paths"
 
 # CLOCK PIN SLEW AT TT
-# Sign-off limits the slew at every clock pin to 60 ps at TT, which the tree stage meets on its estimates. A
-# long leaf can end a little over it once extracted: in the ninth run one staging register's clock pin, 39 um
-# from the repeater that drives it and one other register, read 60.45 ps. The stage therefore loads the typical
-# corner too and reads the routed extraction there, which gave sign-off's figure to the hundredth. The driver of
-# each clock net with a clock pin (register, clock gate or SRAM clock input) over clock_slew_target at TT takes
-# its SLVT view: same size, pins and metal, so no wire moves, and a sharper output edge. A swap is taken back if
-# the worst hold slack at SS or FF falls below zero and below what it was, since its sinks are clocked a little
-# earlier.
+# Sign-off limits the slew at every register clock pin to 60 ps at TT, which the tree stage meets on its
+# estimates. A long leaf can end a little over it once extracted: in the ninth run one staging register's clock
+# pin, 39 um from the repeater that drives it and one other register, read 60.45 ps. The stage therefore loads
+# the typical corner too and reads the routed extraction there, which gave sign-off's figure to the hundredth.
+# The driver of each register clock pin over clock_slew_target at TT takes its SLVT view: same size, pins and
+# metal, so no wire moves, and a sharper output edge. A swap is taken back if the worst hold slack at SS or FF
+# falls below zero and below what it was, since its sinks are clocked a little earlier.
 set clock_slew_target 59.0
 set typical [sta::find_scene typical]
 if {$typical eq "NULL" || $typical eq ""} { error "eco: the typical corner is not loaded (CORNERS '$::env(CORNERS)')" }
 
 proc clock_slews_at_tt {block scene} {
-    # {worst pin, worst slew, dict of driver name -> {driver, worst clock pin slew}} over the clock nets. A
-    # repeater's input inside the tree is not a clock pin.
+    # {worst pin, worst slew, dict of driver name -> {driver, worst clock pin slew}} over the registers' clock
+    # pins, which the limit is on: sign-off passed the narrow outline at 39.7 ps while its clock gates' and
+    # SRAMs' clock inputs read up to 89 ps here.
     set drivers [dict create]
     set worst 0.0
     set worst_pin ""
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
         set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[[$iterm getInst] getMaster] isBlock]} {
-                lappend sinks $iterm
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq ""} continue
+        set pin_worst 0.0
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} {
+                set slew [$vertex slew_scenes_string $rf [list $scene] max 0 3]
+                if {![string is double -strict $slew]} { error "eco: unread slew '$slew' at [get_full_name $pin]" }
+                set pin_worst [expr {max($pin_worst, $slew)}]
             }
         }
-        if {$driver eq "" || ![llength $sinks]} continue
-        set net_worst 0.0
-        foreach iterm $sinks {
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {[llength $pin] != 1} { error "eco: no timing pin for [[$iterm getInst] getName]" }
-            foreach vertex [$pin vertices] {
-                foreach rf {rise fall} {
-                    set slew [$vertex slew_scenes_string $rf [list $scene] max 0 3]
-                    if {![string is double -strict $slew]} { error "eco: unread slew '$slew' at [get_full_name $pin]" }
-                    if {$slew > $net_worst} { set net_worst $slew }
-                    if {$slew > $worst} {
-                        set worst $slew
-                        set worst_pin [get_full_name $pin]
-                    }
-                }
-            }
+        if {$pin_worst > $worst} {
+            set worst $pin_worst
+            set worst_pin [get_full_name $pin]
         }
-        dict set drivers [$driver getName] [list $driver $net_worst]
+        set name [$driver getName]
+        if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $pin_worst} {
+            dict set drivers $name [list $driver $pin_worst]
+        }
     }
     return [list $worst_pin $worst $drivers]
 }
