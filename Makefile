@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff
 # --record for a run whose figures are to be kept in runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: model bench runs ci-test ci-signoff ci-early signoff
+.PHONY: model bench runs ci-test ci-signoff ci-early signoff signoff-checks
 
 # PROTOCOL MODELS
 model:
@@ -41,6 +41,10 @@ placed_full := $(CURDIR)/build/flow/$(stage_results)
 placed_narrow := $(CURDIR)/build/flow_narrow/$(stage_results)
 
 signoff: eco eco-narrow
+	$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off command and the own checks on the ECO databases that are there.
+signoff-checks:
 	status=0; \
 	mkdir -p $(SIGNOFF_OUT); \
 	own_checks() { \

@@ -108,4 +108,12 @@ Slew and capacitance are repaired once more at the end of the global-route stage
 whose resizing and hold buffers the stage's own slew repair does not see (``flow/global_route_post.tcl``).
 That repair keeps a margin of 20%: on the eighth run's full outline the routed slews of the 40 worst sign-off
 slew pins were 1.05 to 1.87 times their global-route estimates, most between 1.17 and 1.21
-(runs/routed_ninth.rst). Timing is repaired again after it, with the margins above.
+(runs/routed_ninth.rst). Where that repair's legalization leaves pins over the limit, slew is repaired a
+second time without margin. Timing is repaired again after it, with the margins above.
+
+The ECO stage on the routed database (``flow/eco.tcl``) repairs on the extraction itself: the nets it leaves
+alone keep their extracted parasitics, and only the nets it adds or changes are estimated, from placement,
+and then routed again with every other wire kept. Its margins are therefore small: 10% on slew and
+capacitance, 5 ps on setup and 5 ps on hold. On the ninth run's databases setup came out of the new route
+and extraction within 1.3 ps of the repair's own figure in the full outline and 0.6 ps in the narrow one
+(runs/eco_routed.rst).

@@ -54,6 +54,18 @@ proc slvt_count {block} {
     return [list $count $cells]
 }
 
+# A path's pins from its clock source to its endpoint. This OpenROAD lists them from the endpoint back, so the
+# walk below, which waits for the launching cell, skipped every cell of the data path up to the tenth run and
+# took the launch clock's tree instead, whose drivers the swaps leave alone: only capture and launching flops
+# were swapped (runs/eco_routed.rst).
+proc path_pins_forward {path_end} {
+    set pins [[$path_end path] pins]
+    if {[llength $pins] > 1 && [get_full_name [lindex $pins 0]] eq [get_full_name [$path_end pin]]} {
+        set pins [lreverse $pins]
+    }
+    return $pins
+}
+
 set swapped_total 0
 set kept_for_hold [dict create]
 for {set round 1} {$round <= 6} {incr round} {
@@ -69,7 +81,7 @@ for {set round 1} {$round <= 6} {incr round} {
         set end_pin [$path_end pin]
         incr endpoints
         if {![$end_pin is_top_level_port]} { dict lappend on_paths [get_full_name [$end_pin instance]] $end_pin }
-        foreach pin [[$path_end path] pins] {
+        foreach pin [path_pins_forward $path_end] {
             if {[$pin is_top_level_port]} continue
             set name [get_full_name [$pin instance]]
             if {!$on_data} {
@@ -182,7 +194,7 @@ for {set round 1} {$round <= 4} {incr round} {
             set start [get_property $path_end startpoint]
             set launch [expr {[$start is_top_level_port] ? "" : [get_full_name [$start instance]]}]
             set on_data [expr {$launch eq ""}]
-            foreach pin [[$path_end path] pins] {
+            foreach pin [path_pins_forward $path_end] {
                 if {[$pin is_top_level_port]} continue
                 set name [get_full_name [$pin instance]]
                 if {!$on_data} {
@@ -469,8 +481,8 @@ puts "eco: [llength $changed_cells] cells added, resized or moved, [dict size $n
 # without access point (DRT-1231). It then writes nothing to the database, and its error names only the
 # message's number: the nets are read from the stage's log, lose their wires too, and the route is run again,
 # at most three times. Routing the nets of every cell within 1 um of a changed cell instead, 1,600 to 2,100
-# nets, stopped on a pin without access point, and at 3 um the route took a clock pin to 80 ps at TT
-# (runs/eco_routed.rst).
+# nets, stopped on a pin without access point, and at 3 um setup came out 11.7 ps worse than the repair's own
+# figure (runs/eco_routed.rst).
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
     OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
