@@ -314,6 +314,10 @@ lassign [clock_slews_at_tt $block $typical] worst_pin worst_slew drivers
 puts [format "eco: %d clock drivers to SLVT, worst clock pin slew at TT %.2f ps (%s)" $clock_swaps $worst_slew $worst_pin]
 report_timing_state "after the clock drivers"
 
+# The database as the swaps leave it, every wire in place: the stage falls back on it if the route of the
+# repair below cannot be finished.
+write_db $::env(RESULTS_DIR)/6_0_eco_swapped.odb
+
 # REPAIR ON THE ROUTED DATABASE
 # What the swaps leave (slew, capacitance, setup, hold) is repaired by sizing and buffering, and only the nets
 # that the repair touches are routed again; every other wire stays. The placement estimates are made first and
@@ -463,6 +467,34 @@ proc net_to_route {net} {
     grt::add_net_to_route $net
 }
 
+# Signal nets of the cells within reach (um) of the given cells, in their rows and the rows next to them.
+proc neighbour_nets {block cells reach} {
+    set reach [ord::microns_to_dbu $reach]
+    set row [ord::microns_to_dbu 0.27]
+    set count 0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set x_low [expr {[$box xMin] - $reach}]
+        set x_high [expr {[$box xMax] + $reach}]
+        set y_low [expr {[$box yMin] - $row}]
+        set y_high [expr {[$box yMax] + $row}]
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high} continue
+            if {[$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
+            if {[[$other getMaster] isBlock]} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $::nets_to_route [$net getName]]} {
+                    net_to_route $net
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
 set nets_to_route [dict create]
 foreach inst $changed_cells {
     foreach iterm [$inst getITerms] { net_to_route [$iterm getNet] }
@@ -477,12 +509,13 @@ puts "eco: [llength $changed_cells] cells added, resized or moved, [dict size $n
 
 # ROUTE OF THE LISTED NETS
 # Only they are routed globally: every other net keeps the guides that its wires were routed in. A detailed
-# route can stop on an untouched net beside a new cell, which it found broken (DRT-0206) or whose pin it found
-# without access point (DRT-1231). It then writes nothing to the database, and its error names only the
-# message's number: the nets are read from the stage's log, lose their wires too, and the route is run again,
-# at most three times. Routing the nets of every cell within 1 um of a changed cell instead, 1,600 to 2,100
-# nets, stopped on a pin without access point, and at 3 um setup came out 11.7 ps worse than the repair's own
-# figure (runs/eco_routed.rst).
+# route can stop on an untouched net beside a new cell, which it found broken (DRT-0206), or on a pin of a
+# rerouted net that it found without access point (DRT-1231). It then writes nothing to the database, and its
+# error names only the message's number: the nets are read from the stage's log and lose their wires too,
+# with the nets of the cells within 2 um of a named pin, and the route is run again, at most six times.
+# Routing the nets of every cell within 1 um of every changed cell instead, 1,600 to 2,100 nets, stopped on
+# such a pin as well, and at 3 um setup came out 11.7 ps worse than the repair's own figure
+# (runs/eco_routed.rst).
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
     OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
@@ -499,7 +532,15 @@ for {set attempt 1} {1} {incr attempt} {
     if {$unguided} { error "eco: $unguided of the nets to route have no guides after the global route" }
     set log_offset [file size $stage_log]
     if {![catch {detailed_route {*}$route_args} message]} break
-    if {$attempt == 3} { error "eco: the detailed route stopped three times, last on $message" }
+    if {$attempt == 6} {
+        # The swapped database keeps the routed wires, so the routed extraction still describes it.
+        puts "eco: the detailed route stopped six times, last on $message; the stage gives the repair up and\
+            keeps the database as the swaps left it"
+        file copy -force $::env(RESULTS_DIR)/6_0_eco_swapped.odb $::env(RESULTS_DIR)/6_1_fill.odb
+        file copy -force $::env(RESULTS_DIR)/6_0_routed.spef $::env(RESULTS_DIR)/6_0_eco_after.spef
+        orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+        exit 0
+    }
     set log [open $stage_log]
     seek $log $log_offset
     set text [read $log]
@@ -511,14 +552,19 @@ for {set attempt 1} {1} {incr attempt} {
         lappend named $name
         net_to_route $net
     }
+    set pin_cells {}
     foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
         set iterm [$block findITerm $name]
         if {$iterm eq "NULL"} { error "eco: the router named pin $name, which is not in the database" }
         lappend named $name
         net_to_route [$iterm getNet]
+        lappend pin_cells [$iterm getInst]
     }
     if {![llength $named]} { error "eco: the detailed route stopped on $message and its log names no net or pin" }
-    puts "eco: route attempt $attempt stopped on $message at [join $named {, }]; those nets are routed again"
+    # A pin without access point is hemmed in by its neighbours' wires: theirs are routed again too.
+    set freed [neighbour_nets $block $pin_cells 2.0]
+    puts "eco: route attempt $attempt stopped on $message at [join $named {, }]; those nets and $freed nets of\
+        cells within 2 um are routed again"
 }
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas
