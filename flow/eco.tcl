@@ -344,6 +344,34 @@ foreach inst [$block getInsts] {
 set pins_before [dict create]
 foreach net [$block getNets] { dict set pins_before [$net getName] [llength [$net getITerms]] }
 
+# CLOCK PINS LEFT OVER THE TT LIMIT
+# A register clock pin that its driver's SLVT view leaves over the target gets a clock buffer of its own
+# beside it, fed from the old driver: in the tenth run the staging register above still read 60.83 ps after
+# the swap, 40 um from its driver. The repairs below then see its later clock.
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        foreach rf {rise fall} {
+            set value [$vertex slew_scenes_string $rf [list $typical] max 0 3]
+            if {![string is double -strict $value]} { error "eco: unread slew '$value' at [get_full_name $pin]" }
+            set slew [expr {max($slew, $value)}]
+        }
+    }
+    if {$slew <= $clock_slew_target} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    incr clock_buffers
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx6f_ASAP7_75t_SL \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+    [$iterm getNet] setSigType CLOCK
+    puts [format "eco: clock pin %s at %.2f ps at TT, a clock buffer of its own beside it" [get_full_name $pin] $slew]
+}
+report_timing_state "after $clock_buffers clock buffers"
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 report_timing_state "after repair_design"
 
