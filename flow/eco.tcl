@@ -318,6 +318,19 @@ report_timing_state "after the clock drivers"
 # repair below cannot be finished.
 write_db $::env(RESULTS_DIR)/6_0_eco_swapped.odb
 
+proc keep_swapped_database {reason} {
+    # The swapped database keeps the routed wires, so the routed extraction still describes it.
+    puts "eco: $reason; the stage keeps the database as its VT swaps left it"
+    file copy -force $::env(RESULTS_DIR)/6_0_eco_swapped.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/6_0_routed.spef $::env(RESULTS_DIR)/6_0_eco_after.spef
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit 0
+}
+# ECO_ROUTED_REPAIR=0 leaves the repair out.
+if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) eq "0"} {
+    keep_swapped_database "the routed repair is switched off (ECO_ROUTED_REPAIR=0)"
+}
+
 # REPAIR ON THE ROUTED DATABASE
 # What the swaps leave (slew, capacitance, setup, hold) is repaired by sizing and buffering, and only the nets
 # that the repair touches are routed again; every other wire stays. The placement estimates are made first and
@@ -495,34 +508,6 @@ proc net_to_route {net} {
     grt::add_net_to_route $net
 }
 
-# Signal nets of the cells within reach (um) of the given cells, in their rows and the rows next to them.
-proc neighbour_nets {block cells reach} {
-    set reach [ord::microns_to_dbu $reach]
-    set row [ord::microns_to_dbu 0.27]
-    set count 0
-    foreach inst $cells {
-        set box [$inst getBBox]
-        set x_low [expr {[$box xMin] - $reach}]
-        set x_high [expr {[$box xMax] + $reach}]
-        set y_low [expr {[$box yMin] - $row}]
-        set y_high [expr {[$box yMax] + $row}]
-        foreach other [$block getInsts] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high} continue
-            if {[$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
-            if {[[$other getMaster] isBlock]} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $::nets_to_route [$net getName]]} {
-                    net_to_route $net
-                    incr count
-                }
-            }
-        }
-    }
-    return $count
-}
-
 set nets_to_route [dict create]
 foreach inst $changed_cells {
     foreach iterm [$inst getITerms] { net_to_route [$iterm getNet] }
@@ -536,64 +521,32 @@ foreach net [$block getNets] {
 puts "eco: [llength $changed_cells] cells added, resized or moved, [dict size $nets_to_route] nets to route again"
 
 # ROUTE OF THE LISTED NETS
-# Only they are routed globally: every other net keeps the guides that its wires were routed in. A detailed
+# Only they are routed globally: every other net keeps the guides that its wires were routed in. The detailed
 # route can stop on an untouched net beside a new cell, which it found broken (DRT-0206), or on a pin of a
-# rerouted net that it found without access point (DRT-1231). It then writes nothing to the database, and its
-# error names only the message's number: the nets are read from the stage's log and lose their wires too,
-# with the nets of the cells within 2 um of a named pin, and the route is run again, at most six times.
-# Routing the nets of every cell within 1 um of every changed cell instead, 1,600 to 2,100 nets, stopped on
-# such a pin as well, and at 3 um setup came out 11.7 ps worse than the repair's own figure
-# (runs/eco_routed.rst).
+# rerouted net that it found without access point (DRT-1231). In the tenth run a second and third route in the
+# same session, after such a stop, ended with 617 and 1,645 markers that no further pass touched, so the router's
+# state does not survive a stop. A route that stops, or that ends with markers, therefore leaves the stage with
+# the database as its VT swaps left it, every wire in place (runs/routed_tenth.rst).
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
     OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""} { lappend route_args $flag $::env($variable) }
 }
-set stage_log [file join $::env(LOG_DIR) 6_0_eco.log]
-if {![file exists $stage_log]} { error "eco: no stage log $stage_log to read a stopped route from" }
-for {set attempt 1} {1} {incr attempt} {
-    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
-    set unguided 0
-    dict for {name net} $nets_to_route {
-        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unguided }
-    }
-    if {$unguided} { error "eco: $unguided of the nets to route have no guides after the global route" }
-    set log_offset [file size $stage_log]
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {$attempt == 6} {
-        # The swapped database keeps the routed wires, so the routed extraction still describes it.
-        puts "eco: the detailed route stopped six times, last on $message; the stage gives the repair up and\
-            keeps the database as the swaps left it"
-        file copy -force $::env(RESULTS_DIR)/6_0_eco_swapped.odb $::env(RESULTS_DIR)/6_1_fill.odb
-        file copy -force $::env(RESULTS_DIR)/6_0_routed.spef $::env(RESULTS_DIR)/6_0_eco_after.spef
-        orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-        exit 0
-    }
-    set log [open $stage_log]
-    seek $log $log_offset
-    set text [read $log]
-    close $log
-    set named {}
-    foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "eco: the router named net $name, which is not in the database" }
-        lappend named $name
-        net_to_route $net
-    }
-    set pin_cells {}
-    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL"} { error "eco: the router named pin $name, which is not in the database" }
-        lappend named $name
-        net_to_route [$iterm getNet]
-        lappend pin_cells [$iterm getInst]
-    }
-    if {![llength $named]} { error "eco: the detailed route stopped on $message and its log names no net or pin" }
-    # A pin without access point is hemmed in by its neighbours' wires: theirs are routed again too.
-    set freed [neighbour_nets $block $pin_cells 2.0]
-    puts "eco: route attempt $attempt stopped on $message at [join $named {, }]; those nets and $freed nets of\
-        cells within 2 um are routed again"
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+set unguided 0
+dict for {name net} $nets_to_route {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unguided }
 }
+if {$unguided} { error "eco: $unguided of the nets to route have no guides after the global route" }
+if {[catch {detailed_route {*}$route_args} message]} {
+    keep_swapped_database "the detailed route stopped on $message"
+}
+set drc_file $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+if {![file exists $drc_file]} { error "eco: the detailed route wrote no marker report $drc_file" }
+set report [open $drc_file]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+if {$markers} { keep_swapped_database "the detailed route ended with $markers markers" }
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
