@@ -462,11 +462,13 @@ From README.md (Open items) and ``signoff/pending``, with their runs:
        unit (one more cycle of reset) is not built
      - ninth
    * - ECO stage
-     - VT swaps only; sizing and buffering on the routed database, routed
-       again, extracted 31 ps worse than the swaps alone, and routing only
-       the changed nets stops on DRT-1231 in OpenROAD's router
-       (runs/eco_repair.rst)
-     - eco_repair
+     - the views of release 1.1 come from the ninth run's ECO stage (VT
+       swaps only). Since then the stage also repairs on the routed database
+       with only the changed nets routed again; in the tenth run that route
+       stopped on DRT-1231 in OpenROAD's router in both outlines, and the
+       stage kept its VT swaps alone (runs/eco_routed.rst,
+       runs/routed_tenth.rst)
+     - tenth
    * - size (plan about 50,000, limit 100,000)
      - 63,932 cells after synthesis, 56,984 logic cells, about 28% over the
        plan at the smallest ``WINDOWS`` (doc/spec.rst, Size)

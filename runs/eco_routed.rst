@@ -80,7 +80,9 @@ What the trials showed:
   (51.2 fF, 189 ps of wire to its AND-OR at the west edge) through a buffer that setup repair added, whose
   new 18 fF net read 27 ps of wire and 85 ps of slew once routed. The repair's placement estimate of a new
   net is its weak point, which the slack margin of 5 ps did not cover.
-* The retry works: the second route, with the two named nets routed as well, ended with no marker.
+* A second route in the same session, with the two named nets routed as well, ended with no marker here.
+  In the tenth run it did not: after stops on DRT-1231 the later routes of the session ended with 617 and
+  1,645 markers that no pass touched (runs/routed_tenth.rst), and the stage now routes once.
 * The two broken nets of the full outline's trials 1 and 2 are untouched nets beside changed cells:
   ``_023087_`` (an AO22x1 at 22.36, 88.56 um) lies one row above an AO22x1 that setup repair took from RVT
   to SLVT in place, whose nets were routed again, and ``_024219_`` beside a buffer that setup repair added
@@ -102,5 +104,9 @@ What the trials showed:
   the narrow outline had pins at 60.2 to 89.2 ps at TT, where sign-off's clock check passed that outline at
   39.7 ps on its register clock pins; the stage therefore reads register clock pins only (commit 25db1f6),
   and then gives 60.45 and 39.72 ps, sign-off's figures, and swaps no driver in the narrow outline.
+
+In the tenth run's own databases the route of the changed nets stopped on DRT-1231 in both outlines, at
+scan-enable and scan input pins of nets that ``repair_design`` had buffered (runs/routed_tenth.rst); no
+trial here met that stop on its first route, and its cause inside the router was not found.
 
 Not run: ``signoff run`` on any database of this record; the narrow outline with the stage of trial 4.

@@ -69,3 +69,13 @@ release_1_1,RTL 59813a9,full,signoff run --release (ninth run's databases),-23.1
 release_1_1,RTL 59813a9,narrow,signoff run --release (ninth run's databases),-15.6,-0.035,0.35,0,0,10506,SIGNOFF FAIL; slack electrical; clocks pass; lock record and frozen pass
 ninth_slew2_trial,RTL 59813a9,full,5_1 global route (second late slew repair),12.4,,7.0,0,,,trial from the ninth run's 4_cts.odb; slew pins on the estimates 34 -> 16 -> 1
 ninth_slew2_trial,RTL 59813a9,narrow,5_1 global route (second late slew repair),12.4,,7.1,0,,,trial from the ninth run's 4_cts.odb; slew pins on the estimates 7 -> 9 -> 0; legalizations retried
+eco_routed,RTL 59813a9,full,6_0 ECO routed repair (trial 1: global route of every net),,,,0,,,ninth run's routed database; 58 cells 120 nets; router stopped on DRT-0206 (two untouched nets)
+eco_routed,RTL 59813a9,narrow,6_0 ECO routed repair (trial 1),5.9,0.0,1.3,0,0,,ninth run's routed database; own extraction; 4 slew pins; 45 before
+eco_routed,RTL 59813a9,full,6_0 ECO routed repair (trial 3: neighbours within 1 um routed),4.8,0.0,0.6,0,0,,own extraction; 3 slew pins (one net); clock pin 58.33 ps at TT
+eco_routed,RTL 59813a9,narrow,6_0 ECO routed repair (trial 3: neighbours within 1 and 3 um),-6.3,0.0,-2.8,0,0,,stopped on DRT-1231 at 1 um; 3694 nets routed in all
+eco_routed,RTL 59813a9,full,6_0 ECO routed repair (trial 4: changed nets; second route after DRT-0206),-6.9,0.0,5.0,0,0,,own extraction; 0 slew pins; a new net of the setup repair read 27 ps of wire
+eco_routed,RTL 59813a9,full,6_0 ECO touch-up on trial 4 (VT swaps walked from the path start),0.0,0.0,5.0,0,0,,5 cells to SLVT; no endpoint under 0 ps
+routed_tenth,RTL 59813a9,full,5_1 global route (after the late repairs),12.0,,7.0,0,,,SRAM clock bound; 2 slew pins on the estimates
+routed_tenth,RTL 59813a9,narrow,5_1 global route (after the late repairs),12.2,,7.0,0,,,0 slew pins on the estimates
+routed_tenth,RTL 59813a9,full,6 final (signoff run),4.42,0.0,0.95,0,2,,SIGNOFF FAIL; drc routing fail (2 M4 markers); electrical 14 pins; clocks 60.83 ps; ECO at 069df08 with routed repair off
+routed_tenth,RTL 59813a9,narrow,6 final (signoff run),2.08,0.0,0.31,0,0,,SIGNOFF OPEN; electrical 7 pins; ECO at 069df08 with routed repair off

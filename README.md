@@ -14,76 +14,75 @@ narrower from the same synthesized netlist.
 
 ![Placement of the narrow outline, ninth run](runs/layout_narrow.png)
 
-The figures below come from the ninth run (runs/routed_ninth.rst): one
-`make signoff` from a clean clone of commit 207c709 beside the locked
-limits, which built both outlines from one synthesized netlist through
-routing and the ECO stage and ran `signoff run --record` on both. Both
-outlines still miss setup (by 23.1 and 15.6 ps) and the signal slew limit
-on a few dozen pins, and the full outline one clock pin's slew by 0.45 ps,
-so the block is **not signed off**. Every figure through an SRAM rests on
-the typical-only SRAM views and is an estimate. Release 1.1 (below) carries
-the ninth run's databases, release 1.0 the eighth run's.
+The figures below marked "tenth" come from the tenth run
+(runs/routed_tenth.rst): `make signoff` from a clean clone of commit
+25db1f6 beside the locked limits built both outlines from one synthesized
+netlist through routing, stopped in the full outline's ECO stage, and was
+resumed at later commits, the last 069df08, which ran the ECO stage of both
+outlines again with its routed repair switched off, then `signoff run
+--record` on both. It is therefore not one uninterrupted `make signoff`.
+Setup and hold are met in both outlines; the narrow outline is SIGNOFF OPEN
+on signal slew alone (7 pins, worst 345.5 ps) and the full outline SIGNOFF
+FAIL on two M4 spacing markers, with 14 slew pins (worst 332.3 ps) and one
+clock pin at 60.83 ps open, so the block is **not signed off**. Figures
+marked "ninth" are the ninth run's (runs/routed_ninth.rst), which release
+1.1 carries. Every figure through an SRAM rests on the typical-only SRAM
+views and is an estimate.
 
 ## Targets and results
 
 | target | limit | full outline | narrow outline | run | state |
 |---|---|---|---|---|---|
-| main clock, setup at SS | 937.5 ps | -23.1 ps on 8 endpoints, TNS -0.087 ns | -15.6 ps on 3 endpoints, TNS -0.035 ns | ninth (207c709) | open |
-| hold at SS and FF | 0 ps | +0.17 ps (FF) | +0.35 ps (FF) | ninth | met |
+| main clock, setup at SS | 937.5 ps | +4.42 ps | +2.08 ps | `signoff run`, tenth | met |
+| hold at SS and FF | 0 ps | +0.95 ps | +0.31 ps | `signoff run`, tenth | met |
 | sustained write rate | 98 beats / 100 cycles | 100.0 | same RTL | `test=workload`, ninth | met |
 | sustained halo rate | 98 beats / 100 cycles | 99.8 (WINDOWS = 4) | same RTL | `test=workload`, ninth | met |
 | halo rate, windows over several tiles | none set; the requirements expect under one beat a cycle below 8 windows | 100.00 beats / 100 cycles over 2x2 and 3x3 tiles at WINDOWS = 4, as at 8; 33 to 71 for windows of two to eight beats at both settings | same RTL | `test=spanning`, `make runs` | measured |
 | first beat on a closed tile | 12 cycles | 12 | same RTL | `test=latency`, ninth | met, no cycle to spare |
 | size | about 50,000 cells (sign-off limit 100,000) | 63,932 cells after synthesis, 56,984 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), ninth | over the plan |
-| SLVT share | 35% | 8.63% of all cells after the ECO stage | 8.42% | `make vt-share`, ninth | met |
+| SLVT share | 35% | 8.76% of all cells after the ECO stage | 8.41% | `make vt-share`, tenth | met |
 | die area (locked goal) | 33,100 um2 | 218.592 x 151.2 um = 33,051 um2 | 207.36 x 151.2 um = 31,353 um2 (own goal 31,400) | flow/floorplan.tcl, ninth | met |
 | utilization | 50% (full), about 55.5% (narrow) | 50.3% at placement, 55.7% routed | 54.7% at placement, 60.0% routed | floorplan check, ninth | met |
 | pins | south wide buses in lane order, east control, east pins follow the edge | 605 south pins on M5, 115 east pins on M4 | south unchanged, east pins 11.232 um west in the same order | `make pin-compare`, doc/pin_compare.csv, ninth | met |
 | global route overflow | none | 0 | 0 | ninth | met |
 | signal layers | M1 to M7 | routed on M2 to M7 | routed on M2 to M7 | ninth | met |
-| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | 0 router markers; routing, DRC and LVS pass | the same | `signoff run`, ninth | met |
+| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | LVS passes; 2 M4 spacing markers between VDD and a clock net at 153.90, 18.07 um in the flow's route (drc and routing fail) | routing, DRC and LVS pass | `signoff run`, tenth | open (full), met (narrow) |
 | static IR drop | 2.5% per rail | 0.83%, power 95.9 mW at TT, estimates | 0.83%, 95.4 mW | `signoff run`, ninth | met |
 | equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass | equiv, rtl and frozen pass | `signoff run`, ninth | met |
-| port register skew | 5% of the period or 30 ps (46.9 ps) | 24.6 ps, none of 884 over | 30.2 ps, none of 884 over | `signoff run`, `make clock-report`, ninth | met |
-| clock pin slew at TT | 60 ps | 60.45 ps on 1 pin | 39.7 ps | `signoff run`, ninth | open (full), met (narrow) |
-| signal slew at SS | 320 ps | 35 pins over, worst 410 ps | 45 pins over, worst 577 ps | `signoff run`, ninth | open |
+| port register skew | 5% of the period or 30 ps (46.9 ps) | 33.7 ps at SS | 23.4 ps | `make clock-report`, tenth | met |
+| clock pin slew at TT | 60 ps | 60.83 ps on 1 pin | met | `signoff run`, tenth | open (full), met (narrow) |
+| signal slew at SS | 320 ps | 14 pins over, worst 332.3 ps | 7 pins over, worst 345.5 ps | `signoff run`, tenth | open |
 | capacitance | Liberty limits | none over | none over | `signoff run`, ninth | met |
 | scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, ninth | met |
 | coverage | 90% of lines and branches | 100% (1,211 lines), 100% (524 branches) | same RTL | `signoff run`, ninth | met, in CI |
 | mutants | 85% of all, 70% in control | 29 of 30, 18 of 20 | same RTL | `signoff run`, ninth | met, 3 survivors explained in doc/testbench.rst |
 
-Against the eighth run, setup went from -31.8 / -39.7 ps to -23.1 /
--15.6 ps, hold is met in both outlines, port register skew and capacitance
-are met, the clock slew misses fell from 136.2 / 143.4 ps to one pin at
-60.45 ps in the full outline, and the slew misses from 112 / 69 pins to
-35 / 45. The narrow outline's worst slew pin got worse (374 to 577 ps, on
-clock gate test enables). The narrow run's verdict is SIGNOFF FAIL rather
-than OPEN only because its clocks passed while the pending list still
-named them for both outlines; the list now names them for the full outline
-alone.
+Against the ninth run, setup went from -23.1 / -15.6 ps to met in both
+outlines, the slew misses from 35 / 45 pins to 14 / 7, and data bank 7's
+clock from 63.3 ps before the registers' mean to 39.7 ps, within our design
+target. The main causes: the ECO stage's VT swaps had walked each path from
+its endpoint back and so swapped only flops (flow/eco.tcl), and the tree
+stage now bounds how early an SRAM is clocked (flow/clock_repair.tcl).
 
 ## Open items
 
 Each is in signoff/pending with its figure, cause and the attempts made.
 
-- Setup at SS: -23.1 ps (full) on data bank 6's read into a mask lane's
-  count register and a data bank address, and -15.6 ps (narrow) on the
-  halo queue's bank request into data bank 2's address. Both run through
-  an SRAM, so they rest on the typical-only SRAM views.
-- Clock slew at TT: one staging word's clock pin at 60.45 ps in the full
-  outline.
-- Signal slew at SS: 35 and 45 pins, the worst on a pixel mask register's
-  scan input (full) and on staging clock gate test enables (narrow).
-- Own clock report, full outline: data bank 7's clock pin 63.3 ps before
-  the registers' mean against our design target of 60 ps; it is clocked
-  early for its reads by the tree stage.
-- The registered copy of the main reset near each unit is not built. No
-  clock gate enable missed setup after routing in the ninth run, so the
-  reset-to-clock-gate paths of the eighth run no longer call for it.
-- The ECO stage swaps VT views only, clock gates among them. Sizing and
-  buffering on the routed database, routed again, extracted 31 ps worse than
-  the swaps alone, and routing only the changed nets stops in OpenROAD's
-  router on DRT-1231 (runs/eco_repair.rst).
+- Signal slew at SS: 14 pins (full, worst 332.3 ps) and 7 (narrow, worst
+  345.5 ps on a staging clock gate clone's test enable). The ECO stage's
+  repair brings both to none on its own figures, but its route of the
+  changed nets stopped in OpenROAD's router on DRT-1231 in both outlines of
+  the tenth run, and a second route in the same session left markers
+  (runs/eco_routed.rst, runs/routed_tenth.rst).
+- Clock slew at TT: one staging register's clock pin at 60.83 ps in the full
+  outline; its own clock buffer also waits on the routed repair.
+- DRC and routing, full outline: two M4 spacing markers between VDD and the
+  clock net `clknet_0_u_write_path.u_wr_ingress.tile_clk` at 153.90,
+  18.07 um, in the flow's own route (tenth run); cause not yet read.
+- The tenth run was resumed twice; one uninterrupted `make signoff` at the
+  current commit has not been run.
+- The registered copy of the main reset near each unit is not built; no
+  clock gate enable misses setup.
 - `make signoff` needs about 35 GB at its peak (two sign-off runs side by
   side). A detailed route beside it can be ended by the kernel for memory.
 - The cell count is about 28% over the plan's 50,000 at the smallest
@@ -107,12 +106,13 @@ clock target in the full outline. The hand-off views are built by
 on both configurations from the tagged commit is recorded in
 runs/release_1_1.rst.
 
-After release 1.1, `flow/global_route_post.tcl` repairs slew a second time,
-without margin, where the first late repair's legalization left pins over
-the limit. It is judged at global route only (1 and 0 slew pins on the
-estimates against 16 and 27, timing unchanged; runs/routed_ninth.rst) and
-has not been through a closing `make signoff`; the figures above are from
-the flow without it.
+After release 1.1 the flow gained a second late slew repair at global route,
+a bound on how early the tree clocks an SRAM, and an ECO stage that walks
+paths from their start, swaps clock drivers for the TT clock slew, repairs
+on the routed database with only the changed nets routed again, and ends
+with a VT touch-up; the tenth run (runs/routed_tenth.rst) is its measure.
+No release has been cut from it: its databases have no views built and no
+`signoff run --release`.
 
 Version 1.0 is commit 6cee85b, tagged `v1.0`, with the eighth run's
 figures (runs/routed_eighth.rst); its release run ended in SIGNOFF FAIL on
