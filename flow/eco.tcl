@@ -522,11 +522,11 @@ puts "eco: [llength $changed_cells] cells added, resized or moved, [dict size $n
 
 # ROUTE OF THE LISTED NETS
 # Only they are routed globally: every other net keeps the guides that its wires were routed in. The detailed
-# route can stop on an untouched net beside a new cell, which it found broken (DRT-0206), or on a pin of a
-# rerouted net that it found without access point (DRT-1231). In the tenth run a second and third route in the
-# same session, after such a stop, ended with 617 and 1,645 markers that no further pass touched, so the router's
-# state does not survive a stop. A route that stops, or that ends with markers, therefore leaves the stage with
-# the database as its VT swaps left it, every wire in place (runs/routed_tenth.rst).
+# route then starts from the guides with every signal and clock wire removed. With the other wires in place it
+# stopped in the tenth run on pins of rerouted nets that untouched wires had left without access point
+# (DRT-1231), and a second route in the same session after such a stop ended with 617 and 1,645 markers, so
+# the router's state does not survive a stop (runs/routed_tenth.rst). A route that stops, or that ends with
+# markers, leaves the stage with the database as its VT swaps left it, every wire in place.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
     OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
@@ -538,6 +538,14 @@ dict for {name net} $nets_to_route {
     if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unguided }
 }
 if {$unguided} { error "eco: $unguided of the nets to route have no guides after the global route" }
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getGuides]] == 0} { error "eco: routed net [$net getName] has no guides" }
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+}
+puts "eco: the wires of $unwired more nets removed, every guide kept"
 if {[catch {detailed_route {*}$route_args} message]} {
     keep_swapped_database "the detailed route stopped on $message"
 }
