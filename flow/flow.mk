@@ -97,9 +97,10 @@ routed-narrow: placed-narrow
 # ECO ON THE ROUTED DATABASE
 # The last misses are repaired on a copy of the routed database, as a variant of its own, which then gets the
 # flow's final report and GDS (flow/eco.tcl): VT swaps on failing paths and on clock drivers over the clock slew
-# limit at TT, which move no wire, then sizing and buffering with only the changed nets routed again, and last
-# VT swaps on the extraction of the new wires (flow/eco_vt.tcl). The stage loads the typical corner besides SS
-# and FF for the clock pin slew. The base variant keeps the routed database
+# limit at TT, which move no wire, then sizing and buffering with only the changed nets routed globally and
+# every net routed again in detail from its guides, VT swaps on the extraction of the new wires
+# (flow/eco_vt.tcl), and last a new route of any net with a marker against the power grid (flow/eco_markers.tcl).
+# The stage loads the typical corner besides SS and FF for the clock pin slew. The base variant keeps the routed database
 # that make rebuilds, and sign-off, the own checks and the hand-off views read the ECO variant.
 eco_corners := CORNERS='slow fast typical'
 eco_results := results/asap7/tile_cache/eco
@@ -118,14 +119,16 @@ eco-narrow: routed-narrow
 	cd $(narrow_build) && $(narrow_orfs) $(eco_corners) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory eco-touchup-narrow
 
-# The ECO stage's last step alone, on the database that the stage wrote: VT swaps on the extraction of its new
-# wires (flow/eco_vt.tcl), then the final report and GDS.
+# The ECO stage's last steps alone, on the database that the stage wrote: VT swaps on the extraction of its new
+# wires (flow/eco_vt.tcl), the check against the power grid (flow/eco_markers.tcl), then the final report and GDS.
 eco-touchup:
 	cd $(full_build) && $(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	cd $(full_build) && $(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_0_eco_markers
 	cd $(full_build) && $(orfs) FLOW_VARIANT=eco do-6_report do-gds
 
 eco-touchup-narrow:
 	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_0_eco_markers
 	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco do-6_report do-gds
 
 # STAGE CHECKS ON BAD INPUTS
