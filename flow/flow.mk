@@ -119,16 +119,25 @@ eco-narrow: routed-narrow
 	cd $(narrow_build) && $(narrow_orfs) $(eco_corners) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory eco-touchup-narrow
 
+# The check against the power grid takes up to four sessions: one that stops on a pin without access point
+# names its net for the next (flow/eco_markers.tcl).
+eco_markers = rm -f $(1)/$(eco_results)/6_0_eco_markers_nets.txt $(1)/$(eco_results)/6_0_eco_markers_retry.txt && \
+	for attempt in 1 2 3 4; do \
+		(cd $(1) && $(2) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco_markers.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_markers_$$attempt) || exit 1; \
+		test -f $(1)/$(eco_results)/6_0_eco_markers_retry.txt || break; \
+	done
+
 # The ECO stage's last steps alone, on the database that the stage wrote: VT swaps on the extraction of its new
 # wires (flow/eco_vt.tcl), the check against the power grid (flow/eco_markers.tcl), then the final report and GDS.
 eco-touchup:
 	cd $(full_build) && $(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	cd $(full_build) && $(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_0_eco_markers
+	$(call eco_markers,$(full_build),$(orfs))
 	cd $(full_build) && $(orfs) FLOW_VARIANT=eco do-6_report do-gds
 
 eco-touchup-narrow:
 	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(flow_root)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_0_eco_markers
+	$(call eco_markers,$(narrow_build),$(narrow_orfs))
 	cd $(narrow_build) && $(narrow_orfs) FLOW_VARIANT=eco do-6_report do-gds
 
 # STAGE CHECKS ON BAD INPUTS
