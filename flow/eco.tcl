@@ -332,15 +332,16 @@ if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) eq "0"} 
 }
 
 # REPAIR ON THE ROUTED DATABASE
-# What the swaps leave (slew, capacitance, setup, hold) is repaired by sizing and buffering, and only the nets
-# that the repair touches are routed again; every other wire stays. The placement estimates are made first and
-# the extraction is read over them, so that every net the repair leaves alone keeps its extracted parasitics
-# and only new or changed nets are estimated. Every cell that the repair neither adds nor resizes is locked
-# while the legalizer places the new and resized ones, so that no other cell moves.
+# What the swaps leave (slew, capacitance, setup, hold) is repaired by sizing and buffering. Only the nets
+# that the repair touches get a new global route, and every other net keeps the guides that its wires were
+# routed in. The placement estimates are made first and the extraction is read over them, so that every net
+# the repair leaves alone keeps its extracted parasitics and only new or changed nets are estimated. Every
+# cell that the repair neither adds nor resizes is locked while the legalizer places the new and resized ones,
+# so that no other cell moves.
 #
 # The seventh run's trial of this repair routed every signal net again from a new global route and came out
-# 31 ps worse than the swaps alone (runs/eco_repair.rst). With only the changed nets routed, on the ninth run's
-# databases, setup once extracted came within 1.3 ps of the repair's own estimate (runs/eco_routed.rst).
+# 31 ps worse than the swaps alone (runs/eco_repair.rst). With the guides kept, on the tenth run's full
+# outline, setup once extracted came within 6 ps of the repair's own estimate (runs/routed_eleventh.rst).
 set eco_slew_margin 10
 set eco_setup_margin 5.0
 set eco_hold_margin 5.0

@@ -153,8 +153,8 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make model` | the Murphi models (outside CI) |
 | `make placed placed-narrow` | synthesis and placement of both outlines |
 | `make routed routed-narrow` | clock tree, routing, fill and GDS of both outlines |
-| `make eco eco-narrow` | the ECO stage on each routed database (flow/eco.tcl): VT swaps on failing setup paths, of clock gates whose enables fail setup and of clock drivers over the clock slew limit at TT, and back on hold paths, which move no wire; then a repair with only the changed nets routed again, kept only if the route ends clean (`ECO_ROUTED_REPAIR=0` leaves it out); then a VT touch-up on the extraction of the result (flow/eco_vt.tcl), its final report and GDS; sign-off, the own checks and the views read its database |
-| `make eco-touchup eco-touchup-narrow` | the ECO stage's touch-up, final report and GDS alone, on the ECO database that is there |
+| `make eco eco-narrow` | the ECO stage on each routed database (flow/eco.tcl): VT swaps on failing setup paths, of clock gates whose enables fail setup and of clock drivers over the clock slew limit at TT, and back on hold paths, which move no wire; then a repair with only the changed nets routed globally and every net routed again in detail from its guides, kept only if the route ends clean (`ECO_ROUTED_REPAIR=0` leaves it out); then a VT touch-up on the extraction of the result (flow/eco_vt.tcl), a new route of any net with a marker against VDD or VSS in up to four sessions (flow/eco_markers.tcl), its final report and GDS; sign-off, the own checks and the views read its database |
+| `make eco-touchup eco-touchup-narrow` | the ECO stage's touch-up, check against the power grid, final report and GDS alone, on the ECO database that is there |
 | `make views views-narrow` | hand-off views in build/views/ from the ECO databases: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, and each mode's constraints resolved into a stand-alone SDC (doc/integration.rst) |
 | `make signoff` | both outlines from a clean checkout through the ECO stage, then `make signoff-checks`: `signoff run` on both and the project's own checks of both ECO databases side by side (2 h 0 min at `-j2 FLOW_THREADS=6` with nothing beside it in the ninth run, and about 35 GB at the sign-off peak); `SIGNOFF_FLAGS=--record` keeps the figures in runs/signoff.csv |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain of a database, four-state reset simulation of the RTL |
