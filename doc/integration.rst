@@ -464,11 +464,10 @@ From README.md (Open items) and ``signoff/pending``, with their runs:
    * - ECO stage
      - the views of release 1.1 come from the ninth run's ECO stage (VT
        swaps only). Since then the stage also repairs on the routed database
-       with only the changed nets routed again; in the tenth run that route
-       stopped on DRT-1231 in OpenROAD's router in both outlines, and the
-       stage kept its VT swaps alone (runs/eco_routed.rst,
-       runs/routed_tenth.rst)
-     - tenth
+       and routes every net again from its kept guides; in the eleventh run
+       both outlines met every sign-off check on its databases
+       (runs/routed_eleventh.rst), and no views have been built from them
+     - eleventh
    * - size (plan about 50,000, limit 100,000)
      - 63,932 cells after synthesis, 56,984 logic cells, about 28% over the
        plan at the smallest ``WINDOWS`` (doc/spec.rst, Size)

@@ -79,3 +79,6 @@ routed_tenth,RTL 59813a9,full,5_1 global route (after the late repairs),12.0,,7.
 routed_tenth,RTL 59813a9,narrow,5_1 global route (after the late repairs),12.2,,7.0,0,,,0 slew pins on the estimates
 routed_tenth,RTL 59813a9,full,6 final (signoff run),4.42,0.0,0.95,0,2,,SIGNOFF FAIL; drc routing fail (2 M4 markers); electrical 14 pins; clocks 60.83 ps; ECO at 069df08 with routed repair off
 routed_tenth,RTL 59813a9,narrow,6 final (signoff run),2.08,0.0,0.31,0,0,,SIGNOFF OPEN; electrical 7 pins; ECO at 069df08 with routed repair off
+trial_eco_guides,RTL 59813a9,full,6_0 ECO stage (own extraction),4.0,0.0,3.4,0,0,,ECO of ad2fe83 on the tenth run's databases; every net routed from kept guides 39965 -> 0 markers; the M4 patch against VDD repeated
+routed_eleventh,RTL 59813a9,full,6 final (signoff run),3.96,0.0,3.77,0,0,,run at d06a275 SIGNOFF FAIL on stale open-item rows only; checks again at 139de82: see runs/routed_eleventh.rst
+routed_eleventh,RTL 59813a9,narrow,6 final (signoff run),4.16,0.0,3.58,0,0,,run at d06a275 SIGNOFF FAIL on a stale open-item row only; checks again at 139de82: see runs/routed_eleventh.rst

@@ -12,75 +12,67 @@ The block is closed flat in ASAP7 at 937.5 ps (1066.7 MHz), about 64,000
 cells (planned at 50,000) and 11 macros, and then again in an outline 5%
 narrower from the same synthesized netlist.
 
-![Placement of the narrow outline, ninth run](runs/layout_narrow.png)
+![Placement of the narrow outline, eleventh run](runs/layout_narrow.png)
 
-The figures below marked "tenth" come from the tenth run
-(runs/routed_tenth.rst): `make signoff` from a clean clone of commit
-25db1f6 beside the locked limits built both outlines from one synthesized
-netlist through routing, stopped in the full outline's ECO stage, and was
-resumed at later commits, the last 069df08, which ran the ECO stage of both
-outlines again with its routed repair switched off, then `signoff run
---record` on both. It is therefore not one uninterrupted `make signoff`.
-Setup and hold are met in both outlines; the narrow outline is SIGNOFF OPEN
-on signal slew alone (7 pins, worst 345.5 ps) and the full outline SIGNOFF
-FAIL on two M4 spacing markers, with 14 slew pins (worst 332.3 ps) and one
-clock pin at 60.83 ps open, so the block is **not signed off**. Figures
-marked "ninth" are the ninth run's (runs/routed_ninth.rst), which release
-1.1 carries. Every figure through an SRAM rests on the typical-only SRAM
-views and is an estimate.
+The figures below marked "eleventh" come from the eleventh run
+(runs/routed_eleventh.rst): `make signoff` from a clean clone of commit
+d06a275 beside the locked limits, 3 h 50 min, which built both outlines
+from one synthesized netlist through the ECO stage and ran the sign-off
+command and the own checks. Its verdicts were SIGNOFF FAIL in both
+outlines, each for open-item rows under which nothing failed any more.
+With those rows removed (commit 139de82), `make signoff-checks` on the same
+databases gave SIGNOFF PASS in both outlines, and every own check passed.
+That is not yet one uninterrupted `make signoff` at 139de82 (see Open
+items), so the release below is still 1.1. Every figure through an SRAM rests on the
+typical-only SRAM views and is an estimate.
 
 ## Targets and results
 
 | target | limit | full outline | narrow outline | run | state |
 |---|---|---|---|---|---|
-| main clock, setup at SS | 937.5 ps | +4.42 ps | +2.08 ps | `signoff run`, tenth | met |
-| hold at SS and FF | 0 ps | +0.95 ps | +0.31 ps | `signoff run`, tenth | met |
+| main clock, setup at SS | 937.5 ps | +3.96 ps | +4.16 ps | `signoff run`, eleventh | met |
+| hold at SS and FF | 0 ps | +3.77 ps | +3.58 ps | `signoff run`, eleventh | met |
 | sustained write rate | 98 beats / 100 cycles | 100.0 | same RTL | `test=workload`, ninth | met |
 | sustained halo rate | 98 beats / 100 cycles | 99.8 (WINDOWS = 4) | same RTL | `test=workload`, ninth | met |
 | halo rate, windows over several tiles | none set; the requirements expect under one beat a cycle below 8 windows | 100.00 beats / 100 cycles over 2x2 and 3x3 tiles at WINDOWS = 4, as at 8; 33 to 71 for windows of two to eight beats at both settings | same RTL | `test=spanning`, `make runs` | measured |
 | first beat on a closed tile | 12 cycles | 12 | same RTL | `test=latency`, ninth | met, no cycle to spare |
 | size | about 50,000 cells (sign-off limit 100,000) | 63,932 cells after synthesis, 56,984 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), ninth | over the plan |
-| SLVT share | 35% | 8.76% of all cells after the ECO stage | 8.41% | `make vt-share`, tenth | met |
+| SLVT share | 35% | 8.76% of all cells after the ECO stage | 8.45% | `make vt-share`, eleventh | met |
 | die area (locked goal) | 33,100 um2 | 218.592 x 151.2 um = 33,051 um2 | 207.36 x 151.2 um = 31,353 um2 (own goal 31,400) | flow/floorplan.tcl, ninth | met |
 | utilization | 50% (full), about 55.5% (narrow) | 50.3% at placement, 55.7% routed | 54.7% at placement, 60.0% routed | floorplan check, ninth | met |
 | pins | south wide buses in lane order, east control, east pins follow the edge | 605 south pins on M5, 115 east pins on M4 | south unchanged, east pins 11.232 um west in the same order | `make pin-compare`, doc/pin_compare.csv, ninth | met |
 | global route overflow | none | 0 | 0 | ninth | met |
 | signal layers | M1 to M7 | routed on M2 to M7 | routed on M2 to M7 | ninth | met |
-| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | LVS passes; 2 M4 spacing markers between VDD and a clock net at 153.90, 18.07 um in the flow's route (drc and routing fail) | routing, DRC and LVS pass | `signoff run`, tenth | open (full), met (narrow) |
-| static IR drop | 2.5% per rail | 0.83%, power 95.9 mW at TT, estimates | 0.83%, 95.4 mW | `signoff run`, ninth | met |
+| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | routing, DRC and LVS pass | routing, DRC and LVS pass | `signoff run`, eleventh | met |
+| static IR drop | 2.5% per rail | 0.83%, power 95.9 mW at TT, estimates | 0.83%, 95.4 mW | `signoff run`, eleventh | met |
 | equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass | equiv, rtl and frozen pass | `signoff run`, ninth | met |
-| port register skew | 5% of the period or 30 ps (46.9 ps) | 33.7 ps at SS | 23.4 ps | `make clock-report`, tenth | met |
-| clock pin slew at TT | 60 ps | 60.83 ps on 1 pin | met | `signoff run`, tenth | open (full), met (narrow) |
-| signal slew at SS | 320 ps | 14 pins over, worst 332.3 ps | 7 pins over, worst 345.5 ps | `signoff run`, tenth | open |
+| port register skew | 5% of the period or 30 ps (46.9 ps) | 33.7 ps at SS | 25.5 ps | `make clock-report`, eleventh | met |
+| clock pin slew at TT | 60 ps | met | met | `signoff run`, eleventh | met |
+| signal slew at SS | 320 ps | none over | none over | `signoff run`, eleventh | met |
 | capacitance | Liberty limits | none over | none over | `signoff run`, ninth | met |
 | scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, ninth | met |
 | coverage | 90% of lines and branches | 100% (1,211 lines), 100% (524 branches) | same RTL | `signoff run`, ninth | met, in CI |
 | mutants | 85% of all, 70% in control | 29 of 30, 18 of 20 | same RTL | `signoff run`, ninth | met, 3 survivors explained in doc/testbench.rst |
 
-Against the ninth run, setup went from -23.1 / -15.6 ps to met in both
-outlines, the slew misses from 35 / 45 pins to 14 / 7, and data bank 7's
-clock from 63.3 ps before the registers' mean to 39.7 ps, within our design
-target. The main causes: the ECO stage's VT swaps had walked each path from
-its endpoint back and so swapped only flops (flow/eco.tcl), and the tree
-stage now bounds how early an SRAM is clocked (flow/clock_repair.tcl).
+Against the tenth run, the slew misses went from 14 / 7 pins to none, the
+full outline's clock pin from 60.83 ps to within the limit, and its two M4
+markers to none. The ECO stage's detailed route now starts from the kept
+guides with every wire removed, so that the router no longer stops on pins
+without access point (flow/eco.tcl), and a last session routes again any
+net that the route leaves with a marker against VDD or VSS
+(flow/eco_markers.tcl).
 
 ## Open items
 
-Each is in signoff/pending with its figure, cause and the attempts made.
+signoff/pending is empty: in the eleventh run's databases nothing fails.
 
-- Signal slew at SS: 14 pins (full, worst 332.3 ps) and 7 (narrow, worst
-  345.5 ps on a staging clock gate clone's test enable). The ECO stage's
-  repair brings both to none on its own figures, but its route of the
-  changed nets stopped in OpenROAD's router on DRT-1231 in both outlines of
-  the tenth run, and a second route in the same session left markers
-  (runs/eco_routed.rst, runs/routed_tenth.rst).
-- Clock slew at TT: one staging register's clock pin at 60.83 ps in the full
-  outline; its own clock buffer also waits on the routed repair.
-- DRC and routing, full outline: two M4 spacing markers between VDD and the
-  clock net `clknet_0_u_write_path.u_wr_ingress.tile_clk` at 153.90,
-  18.07 um, in the flow's own route (tenth run); cause not yet read.
-- The tenth run was resumed twice; one uninterrupted `make signoff` at the
-  current commit has not been run.
+- The sign-off verdicts above come from `make signoff-checks` at commit
+  139de82 on the eleventh run's databases. The run itself, at d06a275,
+  failed on its stale open-item rows, and one uninterrupted `make signoff`
+  at 139de82 has not been run.
+- The check against the power grid took three sessions (44 min, about
+  21 GB each) in the full outline, since the router stops on pins of nets
+  that it was not given (DRT-1231) and each session adds one more net.
 - The registered copy of the main reset near each unit is not built; no
   clock gate enable misses setup.
 - `make signoff` needs about 35 GB at its peak (two sign-off runs side by
@@ -109,9 +101,10 @@ runs/release_1_1.rst.
 After release 1.1 the flow gained a second late slew repair at global route,
 a bound on how early the tree clocks an SRAM, and an ECO stage that walks
 paths from their start, swaps clock drivers for the TT clock slew, repairs
-on the routed database with only the changed nets routed again, and ends
-with a VT touch-up; the tenth run (runs/routed_tenth.rst) is its measure.
-No release has been cut from it: its databases have no views built and no
+on the routed database, routes every net again from its kept guides, ends
+with a VT touch-up and routes again any net with a marker against the power
+grid; the eleventh run (runs/routed_eleventh.rst) is its measure. No
+release has been cut from it yet: its databases have no views built and no
 `signoff run --release`.
 
 Version 1.0 is commit 6cee85b, tagged `v1.0`, with the eighth run's
@@ -156,7 +149,7 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make eco eco-narrow` | the ECO stage on each routed database (flow/eco.tcl): VT swaps on failing setup paths, of clock gates whose enables fail setup and of clock drivers over the clock slew limit at TT, and back on hold paths, which move no wire; then a repair with only the changed nets routed globally and every net routed again in detail from its guides, kept only if the route ends clean (`ECO_ROUTED_REPAIR=0` leaves it out); then a VT touch-up on the extraction of the result (flow/eco_vt.tcl), a new route of any net with a marker against VDD or VSS in up to four sessions (flow/eco_markers.tcl), its final report and GDS; sign-off, the own checks and the views read its database |
 | `make eco-touchup eco-touchup-narrow` | the ECO stage's touch-up, check against the power grid, final report and GDS alone, on the ECO database that is there |
 | `make views views-narrow` | hand-off views in build/views/ from the ECO databases: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, and each mode's constraints resolved into a stand-alone SDC (doc/integration.rst) |
-| `make signoff` | both outlines from a clean checkout through the ECO stage, then `make signoff-checks`: `signoff run` on both and the project's own checks of both ECO databases side by side (2 h 0 min at `-j2 FLOW_THREADS=6` with nothing beside it in the ninth run, and about 35 GB at the sign-off peak); `SIGNOFF_FLAGS=--record` keeps the figures in runs/signoff.csv |
+| `make signoff` | both outlines from a clean checkout through the ECO stage, then `make signoff-checks`: `signoff run` on both and the project's own checks of both ECO databases side by side (3 h 50 min at `-j2 FLOW_THREADS=6` in the eleventh run, of which the ECO stage and its checks about 1 h 40 min, and about 35 GB at the sign-off peak); `SIGNOFF_FLAGS=--record` keeps the figures in runs/signoff.csv |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain of a database, four-state reset simulation of the RTL |
 | `make clock-report`, `make vt-share`, `make pin-compare` | skew and insertion at port registers and SRAM clock pins, SLVT share, pin table between the outlines (committed as doc/pin_compare.csv) |
 | `make layout-pictures` | the placement pictures of both ECO databases, runs/layout_*.png |
