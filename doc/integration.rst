@@ -9,12 +9,11 @@ status use an AHB-Lite slave on the east edge. The block is one flat level
 in ASAP7, closed at 937.5 ps in two outlines from one synthesized netlist.
 These notes are for the chip team that places four of them.
 
-Every figure below names its run. Unless said otherwise it is the ninth
-run (runs/routed_ninth.rst): one ``make signoff`` from a clean checkout of
-commit 207c709 (RTL of 59813a9) beside the locked limits, which built both
-outlines and signed off their ECO databases. The block is **not signed
-off**: both outlines miss setup and the signal slew limit, and the full
-outline one clock pin's slew (see Open items).
+Every figure below names its run. Unless said otherwise it is the twelfth
+run (runs/routed_twelfth.rst): one ``make signoff`` from a clean checkout of
+commit 18d092c (RTL of 59813a9) beside the locked limits, which built both
+outlines and gave SIGNOFF PASS on both ECO databases, with every own check
+passing. The hand-off views of release 1.2 come from that run's databases.
 
 Footprint
 ---------
@@ -48,7 +47,8 @@ databases.
 The eleven SRAMs stand along the north edge (eight data banks in a row
 from the west, the header banks and the chain memory in a column at the
 east end of the row), in the same place in both outlines. Utilization is
-49.9% (full) and 54.3% (narrow) at placement, 54.8% and 59.4% routed.
+50.3% (full) and 54.7% (narrow) at placement, 55.8% and 60.0% after the ECO
+stage.
 
 Pins
 ~~~~
@@ -63,7 +63,7 @@ north or west. The order and the placement rules are in doc/pin_order.rst
   and at the same heights in both outlines, on the edge of each outline.
 - Supply: ``VDD`` and ``VSS`` on M8 (below).
 
-``make pin-compare`` compared all 720 pins between the outlines (ninth
+``make pin-compare`` compared all 720 pins between the outlines (twelfth
 run): south unchanged, east on the new edge in the same order.
 
 Routing layers and blockages
@@ -93,14 +93,39 @@ Routing layers and blockages
 The abstract LEF is written with ``write_abstract_lef
 -bloat_occupied_layers``, so it carries one obstruction per layer, M1 to
 M8 and the six VT implant layers (LVTN to SLVTP), over the whole block (x from 2.16 um to the east die edge, y from 0 to
-151.043 um in the full outline and 151.169 um in the narrow one, ninth run). The west
-2.16 um margin is not obstructed.
+151.187 um in the full outline and 151.043 um in the narrow one, release 1.2
+views). The west 2.16 um margin is not obstructed.
 
-Signal wire length after routing (ninth run, sign-off report) is
-818,052 um in the full outline and 763,083 um in the narrow one, on M2 to
-M7 only. The split by layer was last read in the sixth run, full outline:
-M2 126,916 um, M3 224,290 um, M4 176,704 um, M5 102,867 um, M6 130,629 um,
-M7 51,029 um, nothing on M1, M8 or M9.
+Signal wire length after the ECO stage (twelfth run, sign-off report) is
+on M2 to M7 only, nothing on M1, M8 or M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - total
+   * - full
+     - 126,290 um
+     - 222,949 um
+     - 179,591 um
+     - 104,586 um
+     - 133,027 um
+     - 52,919 um
+     - 819,362 um
+   * - narrow
+     - 111,021 um
+     - 210,490 um
+     - 164,870 um
+     - 100,034 um
+     - 126,094 um
+     - 49,848 um
+     - 762,359 um
 
 Power
 -----
@@ -168,22 +193,22 @@ all add to it.
      - static drop VDD
      - static drop VSS
    * - full
+     - 95.9 mW
+     - 0.83% (5.81 mV)
+     - 0.73% (5.09 mV)
+   * - narrow
      - 95.4 mW
      - 0.83% (5.81 mV)
-     - 0.73%
-   * - narrow
-     - 95.1 mW
-     - 0.83% (5.81 mV)
-     - 0.73%
+     - 0.73% (5.09 mV)
 
 The requirement is 2.5% of 0.70 V (17.5 mV) per rail. Drops add up the
 hierarchy, so the limit is shared: the block takes 0.83 of the 2.5 points,
 a third, and leaves 1.67% (11.7 mV) for everything above its M8 pins in
 each of the four copies. We designed the block for half the limit
 (doc/spec_floorplan.rst). The power and so the drop are estimates: 71.5 mW
-of the 95.1 mW was in the SRAMs in the sixth run (sign-off report, full outline), whose
+of the 95.9 mW is in the SRAMs (sign-off report, full outline), whose
 figures come from the typical-only SRAM views and the ``macro_mw`` figures
-above.
+above. The worst drop of both rails is at header bank 1.
 
 Clocks and resets
 -----------------
@@ -295,12 +320,12 @@ edge at the register whose clock arrival is nearest the mean over all the
 block's registers (``at_mean_arrival`` in the sign-off command's
 ``sdc.tcl``, as a ``-reference_pin``), so the budgets hold when the level
 above clocks its own port registers at the block's mean arrival
-(doc/spec_timing.rst). The ninth run's own clock report
+(doc/spec_timing.rst). The twelfth run's own clock report
 (``make clock-report``, ``build/signoff/own_full.log`` and
 ``own_narrow.log`` of the run's clone) puts that mean at
-497.4 ps on ``clk`` at SS (full outline; 445.6 ps narrow), 162.7 ps on
-``hclk`` (154.5 ps narrow), and the port registers' own mean 4.8 ps before
-it (full) and 8.1 ps before it (narrow). The Liberty views hold the latency
+492.0 ps on ``clk`` at SS (full outline; 442.1 ps narrow), 162.2 ps on
+``hclk`` (155.3 ps narrow), and the port registers' own mean 2.8 ps before
+it (full) and 6.5 ps before it (narrow). The Liberty views hold the latency
 through the tree (propagated clocks, source latency 0), so a chip-level
 analysis with them sees it.
 
@@ -318,12 +343,12 @@ period or 30 ps of that mean, whichever is more: 46.9 ps on ``clk``.
      - own clock report, SS
      - state
    * - full
-     - 24.6 ps, none of 884 port registers over
-     - 29.4 ps on ``clk``, 15.7 ps on ``hclk`` (limit 125 ps)
+     - 30.8 ps, none of 884 port registers over
+     - 33.7 ps on ``clk``, 15.7 ps on ``hclk`` (limit 125 ps)
      - met
    * - narrow
-     - 30.2 ps, none of 884 port registers over
-     - 29.8 ps on ``clk``, 16.2 ps on ``hclk``
+     - 29.4 ps, none of 884 port registers over
+     - 23.6 ps on ``clk``, 16.2 ps on ``hclk``
      - met
 
 The scan chains begin and end on flops clocked near the registers' mean
@@ -334,7 +359,7 @@ the limit in each outline.
 Scan
 ----
 
-Full scan: every functional flop is a scan flop (11,819, the ninth run's
+Full scan: every functional flop is a scan flop (11,819, the twelfth run's
 ``scan_chains.txt`` and ``make scan-shift``) except the six flops of the
 three reset synchronizers, which need an asynchronous reset and are
 bypassed by ``test_mode``. Clock gates take their test enable from
@@ -357,7 +382,7 @@ bypassed by ``test_mode``. Clock gates take their test enable from
      - ``scan_in[7]``, ``scan_out[7]``
 
 - The chains are stitched by place after placement and again by clock leaf
-  after the tree (``flow/scan.tcl``). Since the ninth run each chain begins
+  after the tree (``flow/scan.tcl``). Each chain begins
   and ends on a flop whose clock arrives near the mean of its clock's
   registers, since its first and last flops are port registers. The ASAP7
   scan flop has only an inverted output, so the chains invert. No chain
@@ -368,15 +393,15 @@ bypassed by ``test_mode``. Clock gates take their test enable from
   against their chain's clock, counted from the mean arrival; the
   functional ports keep their functional budgets.
 - ``make scan-shift`` passes on all eight chains of both ECO databases
-  (ninth run). Shift-mode removal and hold are met.
+  (twelfth run). Shift-mode removal and hold are met.
 
 Views
 -----
 
 ``make views`` (full) and ``make views-narrow`` (``flow/views.mk``) write
 the hand-off views into ``build/views/full`` and ``build/views/narrow``
-from the ECO databases. They were built in the ninth run's clone, at
-commit 207c709, from its ECO databases, with no error.
+from the ECO databases. The views of release 1.2 were built in the twelfth
+run's clone from its ECO databases, with no error (runs/release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +436,7 @@ commit 207c709, from its ECO databases, with no error.
   parasitics and writes it back resolved. The port budgets then count from
   a named register's clock pin (``-reference_pin``). The target fails if a
   written SDC still sources a file or names a tool's folder.
-- The Liberty ``area`` (22,714.8 um2 full, 22,554.1 um2 narrow, ninth run) is the sum
+- The Liberty ``area`` (22,751.0 um2 full, 22,558.4 um2 narrow, release 1.2) is the sum
   of the instances' areas, not the footprint; place by the LEF's ``SIZE``.
 - Every Liberty arc through an SRAM rests on the typical-only SRAM views
   (derated by 10% in the constraints) and is an estimate. The Liberty
@@ -425,13 +450,12 @@ Estimates
   typical view only.
 - Power (95.9 mW full, 95.4 mW narrow, at TT) and so the IR drop (0.83%): the SRAM
   power is the typical views' plus the ``macro_mw`` planning figures.
-- The ninth run was one uninterrupted ``make signoff`` from a clean
-  checkout beside the locked limits, and lock passed in both outlines.
 
 Open items
 ----------
 
-From README.md (Open items) and ``signoff/pending``, with their runs:
+``signoff/pending`` is empty: nothing fails in either outline. What stays
+open is listed in README.md (Open items) with its run.
 
 .. list-table::
    :header-rows: 1
@@ -439,44 +463,21 @@ From README.md (Open items) and ``signoff/pending``, with their runs:
    * - item
      - figure
      - run
-   * - setup at SS (limit 0)
-     - -23.1 ps on 8 endpoints (full): data bank 6's read into a mask lane's
-       count registers, and a data bank address; -15.6 ps on 3 endpoints
-       (narrow): the halo queue's bank request into data bank 2's address;
-       all through an SRAM, so estimates
-     - ninth
-   * - clock slew at TT (limit 60 ps)
-     - 60.45 ps on 1 pin (full), a staging word on a gated leaf; met in the
-       narrow outline (39.7 ps)
-     - ninth
-   * - signal slew at SS (limit 320 ps)
-     - 35 pins, worst 410 ps on a pixel mask register's scan input (full);
-       45 pins, worst 577 ps on staging clock gate test enables (narrow)
-     - ninth
-   * - SRAM clock pins (own design target 60 ps)
-     - data bank 7 63.3 ps before the registers' mean at SS (full), clocked
-       early for its reads; met in the narrow outline
-     - ninth
-   * - main reset fan-out to the clock gate enables
-     - no longer a failing path; a registered copy of the reset near each
-       unit (one more cycle of reset) is not built
-     - ninth
-   * - ECO stage
-     - the views of release 1.1 come from the ninth run's ECO stage (VT
-       swaps only). Since then the stage also repairs on the routed database
-       and routes every net again from its kept guides; in the eleventh run
-       both outlines met every sign-off check on its databases
-       (runs/routed_eleventh.rst), and no views have been built from them
-     - eleventh
-   * - size (plan about 50,000, limit 100,000)
+   * - setup and hold margin
+     - setup +3.96 ps (full) and +3.92 ps (narrow) at SS, hold +3.77 ps
+       and +4.44 ps at FF, all through or near an SRAM and so estimates;
+       a chip-level analysis that is a few ps worse than the block alone
+       will miss
+     - twelfth
+   * - size (plan about 50,000)
      - 63,932 cells after synthesis, 56,984 logic cells, about 28% over the
        plan at the smallest ``WINDOWS`` (doc/spec.rst, Size)
-     - ninth
+     - twelfth
+   * - main reset fan-out to the clock gate enables
+     - not a failing path; a registered copy of the reset near each
+       unit (one more cycle of reset) is not built
+     - twelfth
    * - release port
      - one release every three cycles (a 6x6 window that releases nine
        tiles needs 27 of its 36 cycles)
      - design (doc/interface.rst)
-   * - ``make signoff`` memory
-     - about 35 GB at its peak; a detailed route beside it was killed for
-       memory
-     - sixth

@@ -82,3 +82,5 @@ routed_tenth,RTL 59813a9,narrow,6 final (signoff run),2.08,0.0,0.31,0,0,,SIGNOFF
 trial_eco_guides,RTL 59813a9,full,6_0 ECO stage (own extraction),4.0,0.0,3.4,0,0,,ECO of ad2fe83 on the tenth run's databases; every net routed from kept guides 39965 -> 0 markers; the M4 patch against VDD repeated
 routed_eleventh,RTL 59813a9,full,6 final (signoff run),3.96,0.0,3.77,0,0,,run at d06a275 SIGNOFF FAIL on stale open-item rows only; checks again at 139de82: see runs/routed_eleventh.rst
 routed_eleventh,RTL 59813a9,narrow,6 final (signoff run),4.16,0.0,3.58,0,0,,run at d06a275 SIGNOFF FAIL on a stale open-item row only; checks again at 139de82: see runs/routed_eleventh.rst
+routed_twelfth,RTL 59813a9,full,6 final (signoff run),3.96,0.0,3.77,0,0,10703,make signoff of 18d092c SIGNOFF PASS; equal to the eleventh run; see runs/routed_twelfth.rst
+routed_twelfth,RTL 59813a9,narrow,6 final (signoff run),3.92,0.0,4.44,0,0,10510,same run SIGNOFF PASS; diverged from the eleventh run at the tree stage's legalization; see runs/routed_twelfth.rst
