@@ -87,7 +87,8 @@ change only documents, run records, pictures and runs/signoff.csv. Signed
 off: both outlines, SIGNOFF PASS from one clean `make signoff`, with every
 own check passing. The hand-off views were built by `make views
 views-narrow` from the twelfth run's ECO databases, and `signoff run
---release` on both configurations is recorded in runs/release_1_2.rst.
+--release` on both configurations from the tagged commit gave SIGNOFF PASS
+in both, with lock and record passed (runs/release_1_2.rst).
 
 Since release 1.1 the flow gained a second late slew repair at global route,
 a bound on how early the tree clocks an SRAM, and an ECO stage that walks
