@@ -2,13 +2,20 @@ global sram_clock_pins
 set block [ord::get_db_block]
 
 # LEGALIZATION
-# The staging queues are the densest part of the core, and in the narrow outline the legalizer once found no
-# site within its default reach (500 sites, 100 rows) for six staging cells after timing repair (DPL-0036).
-# Such a run is legalized again with a reach of 100 by 60 um, and the legalizer's report is kept.
+# The staging queues are the densest part of the core, and in the narrow outline the legalizer finds no site
+# within its default reach (500 sites, 100 rows, about 27 um each way) for one or more staging cells after
+# timing repair (DPL-0036). That path does not repeat from run to run: in four runs of this stage from one
+# placed database, with every cell's master and place and every net's pins equal before that legalization, the
+# search failed on four different cells and the placements after it took three forms (runs/narrow_repeat.rst).
+# OpenROAD's source marks the rip-up-and-replace step that follows a failed search as non-deterministic. So
+# every legalization here reaches 100 by 60 um from its first pass, where the search finds a site for every
+# cell and rip-up never runs. The full outline, whose legalizations never failed, came out of this stage the
+# same cell for cell and net for net with the wider reach. If a search still fails, the legalization is run
+# once more from where it stopped, and the legalizer's report is kept.
 proc legalize {} {
-    if {![catch {detailed_placement} message]} return
-    puts "clock_repair: legalization failed ($message), again with a reach of 100 by 60 um"
-    detailed_placement -max_displacement {100 60} -report_file_name $::env(REPORTS_DIR)/4_legalize_far.json
+    if {![catch {detailed_placement -max_displacement {100 60}} message]} return
+    puts "clock_repair: legalization failed ($message), again from where it stopped"
+    detailed_placement -max_displacement {100 60} -report_file_name $::env(REPORTS_DIR)/4_legalize_again.json
 }
 
 # The clock port that a clock net comes from through buffers and inverters, or "" through any other cell.

@@ -15,12 +15,15 @@ if {[lsearch -exact $::env(DONT_USE_CELLS) {SDFL*}] < 0} { error "global_route: 
 # The stage legalizes after each of its repairs. The channels between the data banks are full, and in the
 # ninth run's trial of the narrow outline one resized cell at the north end of the channel between banks 6 and
 # 7 found no site within the legalizer's default reach (500 sites, 100 rows: only that channel) after the slew
-# repair (DPL-0036). As in the tree stage, a failed legalization is run again with a reach of 100 by 60 um.
+# repair (DPL-0036); the twelfth run's narrow outline met it three times in this stage. As in the tree stage
+# (clock_repair.tcl), every legalization reaches 100 by 60 um from its first pass, so that the legalizer's
+# rip-up step, which does not repeat from run to run, never runs; a failed one is run once more from where it
+# stopped.
 if {[info commands ::orfs_detailed_placement] eq ""} {
     rename ::detailed_placement ::orfs_detailed_placement
     proc ::detailed_placement {args} {
-        if {![catch {::orfs_detailed_placement {*}$args} message]} return
-        puts "global_route: legalization failed ($message), again with a reach of 100 by 60 um"
-        ::orfs_detailed_placement -max_displacement {100 60} -report_file_name $::env(REPORTS_DIR)/5_1_legalize_far.json
+        if {![catch {::orfs_detailed_placement -max_displacement {100 60} {*}$args} message]} return
+        puts "global_route: legalization failed ($message), again from where it stopped"
+        ::orfs_detailed_placement -max_displacement {100 60} -report_file_name $::env(REPORTS_DIR)/5_1_legalize_again.json
     }
 }

@@ -4,7 +4,7 @@
 # database after this stage, routed globally once more, had 220 on the estimates, and the routed slews of its
 # worst 40 pins were 1.05 to 1.87 times those estimates, most near 1.2 (runs/routed_ninth.rst). So once the
 # timing repair is done, slew and capacitance are repaired again with a margin of 20%, and timing after them.
-# detailed_placement is the stage hook's wrapper, which retries a failed legalization with a wider reach.
+# detailed_placement is the stage hook's wrapper, which legalizes with a reach of 100 by 60 um (global_route.tcl).
 proc report_drv {when} {
     puts [format "global_route_post: %s, %d slew and %d capacitance violations, setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast)" \
         $when [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
@@ -19,7 +19,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_drv "after the slew repair"
 
-# A legalization retried with the wider reach moves cells up to about 30 um, and the nets it stretches are
+# A legalization with the wider reach can move cells up to about 30 um, and the nets it stretches are
 # not repaired again: in the ninth run's narrow outline the slew pins on the estimates rose from 4 to 27 across
 # the repair above. A second repair, without margin, takes what the legalization left.
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
