@@ -9,11 +9,12 @@ status use an AHB-Lite slave on the east edge. The block is one flat level
 in ASAP7, closed at 937.5 ps in two outlines from one synthesized netlist.
 These notes are for the chip team that places four of them.
 
-Every figure below names its run. Unless said otherwise it is the twelfth
-run (runs/routed_twelfth.rst): one ``make signoff`` from a clean checkout of
-commit 18d092c (RTL of 59813a9) beside the locked limits, which built both
-outlines and gave SIGNOFF PASS on both ECO databases, with every own check
-passing. The hand-off views of release 1.2 come from that run's databases.
+Every figure below names its run. Unless said otherwise it is the
+thirteenth run (runs/routed_thirteenth.rst): one ``make signoff`` from a
+clean checkout of commit db7583d (RTL of 59813a9) beside the locked limits,
+which built both outlines and gave SIGNOFF PASS on both ECO databases, with
+every own check passing. Its full outline equals the twelfth run's. The
+hand-off views of release 1.3 come from that run's databases.
 
 Footprint
 ---------
@@ -63,7 +64,7 @@ north or west. The order and the placement rules are in doc/pin_order.rst
   and at the same heights in both outlines, on the edge of each outline.
 - Supply: ``VDD`` and ``VSS`` on M8 (below).
 
-``make pin-compare`` compared all 720 pins between the outlines (twelfth
+``make pin-compare`` compared all 720 pins between the outlines (thirteenth
 run): south unchanged, east on the new edge in the same order.
 
 Routing layers and blockages
@@ -93,10 +94,10 @@ Routing layers and blockages
 The abstract LEF is written with ``write_abstract_lef
 -bloat_occupied_layers``, so it carries one obstruction per layer, M1 to
 M8 and the six VT implant layers (LVTN to SLVTP), over the whole block (x from 2.16 um to the east die edge, y from 0 to
-151.187 um in the full outline and 151.043 um in the narrow one, release 1.2
+151.187 um in the full outline and 151.061 um in the narrow one, release 1.3
 views). The west 2.16 um margin is not obstructed.
 
-Signal wire length after the ECO stage (twelfth run, sign-off report) is
+Signal wire length after the ECO stage (thirteenth run, sign-off report) is
 on M2 to M7 only, nothing on M1, M8 or M9:
 
 .. list-table::
@@ -119,13 +120,13 @@ on M2 to M7 only, nothing on M1, M8 or M9:
      - 52,919 um
      - 819,362 um
    * - narrow
-     - 111,021 um
-     - 210,490 um
-     - 164,870 um
-     - 100,034 um
-     - 126,094 um
-     - 49,848 um
-     - 762,359 um
+     - 110,993 um
+     - 210,450 um
+     - 165,189 um
+     - 100,775 um
+     - 125,903 um
+     - 51,004 um
+     - 764,313 um
 
 Power
 -----
@@ -320,12 +321,12 @@ edge at the register whose clock arrival is nearest the mean over all the
 block's registers (``at_mean_arrival`` in the sign-off command's
 ``sdc.tcl``, as a ``-reference_pin``), so the budgets hold when the level
 above clocks its own port registers at the block's mean arrival
-(doc/spec_timing.rst). The twelfth run's own clock report
+(doc/spec_timing.rst). The thirteenth run's own clock report
 (``make clock-report``, ``build/signoff/own_full.log`` and
 ``own_narrow.log`` of the run's clone) puts that mean at
-492.0 ps on ``clk`` at SS (full outline; 442.1 ps narrow), 162.2 ps on
-``hclk`` (155.3 ps narrow), and the port registers' own mean 2.8 ps before
-it (full) and 6.5 ps before it (narrow). The Liberty views hold the latency
+492.0 ps on ``clk`` at SS (full outline; 441.4 ps narrow), 162.2 ps on
+``hclk`` (155.4 ps narrow), and the port registers' own mean 2.8 ps before
+it (full) and 6.1 ps before it (narrow). The Liberty views hold the latency
 through the tree (propagated clocks, source latency 0), so a chip-level
 analysis with them sees it.
 
@@ -347,8 +348,8 @@ period or 30 ps of that mean, whichever is more: 46.9 ps on ``clk``.
      - 33.7 ps on ``clk``, 15.7 ps on ``hclk`` (limit 125 ps)
      - met
    * - narrow
-     - 29.4 ps, none of 884 port registers over
-     - 23.6 ps on ``clk``, 16.2 ps on ``hclk``
+     - 27.7 ps, none of 884 port registers over
+     - 23.9 ps on ``clk``, 16.4 ps on ``hclk``
      - met
 
 The scan chains begin and end on flops clocked near the registers' mean
@@ -359,7 +360,7 @@ the limit in each outline.
 Scan
 ----
 
-Full scan: every functional flop is a scan flop (11,819, the twelfth run's
+Full scan: every functional flop is a scan flop (11,819, the thirteenth run's
 ``scan_chains.txt`` and ``make scan-shift``) except the six flops of the
 three reset synchronizers, which need an asynchronous reset and are
 bypassed by ``test_mode``. Clock gates take their test enable from
@@ -393,15 +394,16 @@ bypassed by ``test_mode``. Clock gates take their test enable from
   against their chain's clock, counted from the mean arrival; the
   functional ports keep their functional budgets.
 - ``make scan-shift`` passes on all eight chains of both ECO databases
-  (twelfth run). Shift-mode removal and hold are met.
+  (thirteenth run). Shift-mode removal and hold are met.
 
 Views
 -----
 
 ``make views`` (full) and ``make views-narrow`` (``flow/views.mk``) write
 the hand-off views into ``build/views/full`` and ``build/views/narrow``
-from the ECO databases. The views of release 1.2 were built in the twelfth
-run's clone from its ECO databases, with no error (runs/release_1_2.rst).
+from the ECO databases. The views of release 1.3 were built in the
+thirteenth run's clone from its ECO databases, with no error
+(runs/release_1_3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +438,7 @@ run's clone from its ECO databases, with no error (runs/release_1_2.rst).
   parasitics and writes it back resolved. The port budgets then count from
   a named register's clock pin (``-reference_pin``). The target fails if a
   written SDC still sources a file or names a tool's folder.
-- The Liberty ``area`` (22,751.0 um2 full, 22,558.4 um2 narrow, release 1.2) is the sum
+- The Liberty ``area`` (22,751.0 um2 full, 22,563.0 um2 narrow, release 1.3) is the sum
   of the instances' areas, not the footprint; place by the LEF's ``SIZE``.
 - Every Liberty arc through an SRAM rests on the typical-only SRAM views
   (derated by 10% in the constraints) and is an estimate. The Liberty
@@ -464,19 +466,19 @@ open is listed in README.md (Open items) with its run.
      - figure
      - run
    * - setup and hold margin
-     - setup +3.96 ps (full) and +3.92 ps (narrow) at SS, hold +3.77 ps
-       and +4.44 ps at FF, all through or near an SRAM and so estimates;
+     - setup +3.96 ps (full) and +7.64 ps (narrow) at SS, hold +3.77 ps
+       and +4.03 ps at FF, all through or near an SRAM and so estimates;
        a chip-level analysis that is a few ps worse than the block alone
        will miss
-     - twelfth
+     - thirteenth
    * - size (plan about 50,000)
      - 63,932 cells after synthesis, 56,984 logic cells, about 28% over the
        plan at the smallest ``WINDOWS`` (doc/spec.rst, Size)
-     - twelfth
+     - thirteenth
    * - main reset fan-out to the clock gate enables
      - not a failing path; a registered copy of the reset near each
        unit (one more cycle of reset) is not built
-     - twelfth
+     - thirteenth
    * - release port
      - one release every three cycles (a 6x6 window that releases nine
        tiles needs 27 of its 36 cycles)

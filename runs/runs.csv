@@ -84,3 +84,5 @@ routed_eleventh,RTL 59813a9,full,6 final (signoff run),3.96,0.0,3.77,0,0,,run at
 routed_eleventh,RTL 59813a9,narrow,6 final (signoff run),4.16,0.0,3.58,0,0,,run at d06a275 SIGNOFF FAIL on a stale open-item row only; checks again at 139de82: see runs/routed_eleventh.rst
 routed_twelfth,RTL 59813a9,full,6 final (signoff run),3.96,0.0,3.77,0,0,10703,make signoff of 18d092c SIGNOFF PASS; equal to the eleventh run; see runs/routed_twelfth.rst
 routed_twelfth,RTL 59813a9,narrow,6 final (signoff run),3.92,0.0,4.44,0,0,10510,same run SIGNOFF PASS; diverged from the eleventh run at the tree stage's legalization; see runs/routed_twelfth.rst
+routed_thirteenth,RTL 59813a9,full,6 final (signoff run),3.96,0.0,3.77,0,0,10703,make signoff of db7583d SIGNOFF PASS; equal to the twelfth run; see runs/routed_thirteenth.rst
+routed_thirteenth,RTL 59813a9,narrow,6 final (signoff run),7.64,0.0,4.03,0,0,10515,same run SIGNOFF PASS; no failed legalization; tree and global-route stages equal in three runs; see runs/routed_thirteenth.rst and runs/narrow_repeat.rst

@@ -24,16 +24,16 @@ tile_cache_narrow,bench_in_rate_pct,100
 tile_cache_narrow,bench_out_rate_pct,99.8
 tile_cache_narrow,bench_steady_end_ns,2973.1
 tile_cache_narrow,bench_steady_start_ns,1098.1
-tile_cache_narrow,cell_area_um2,10510.4
+tile_cache_narrow,cell_area_um2,10515
 tile_cache_narrow,core_area_um2,29822.5
 tile_cache_narrow,die_area_um2,31352.8
 tile_cache_narrow,excepted_endpoints,268
 tile_cache_narrow,exceptions,26
-tile_cache_narrow,hold_slack_ns,0.004444
+tile_cache_narrow,hold_slack_ns,0.004028
 tile_cache_narrow,max_delays_ns,0.9375
 tile_cache_narrow,period_ns,0.9375
-tile_cache_narrow,power_mw,95.398
-tile_cache_narrow,setup_slack_ns,0.003918
+tile_cache_narrow,power_mw,95.4104
+tile_cache_narrow,setup_slack_ns,0.007639
 tile_cache_narrow,synth_cells,63932
 tile_cache_narrow,timed_endpoints,51435
-tile_cache_narrow,wire_length_um,762359
+tile_cache_narrow,wire_length_um,764313

@@ -12,64 +12,70 @@ The block is closed flat in ASAP7 at 937.5 ps (1066.7 MHz), about 64,000
 cells (planned at 50,000) and 11 macros, and then again in an outline 5%
 narrower from the same synthesized netlist.
 
-![Placement of the narrow outline, twelfth run](runs/layout_narrow.png)
+![Placement of the narrow outline, thirteenth run](runs/layout_narrow.png)
 
-Both outlines are signed off. The figures below come from the twelfth run
-(runs/routed_twelfth.rst) unless a row names another: one `make signoff`
-from a clean clone of commit 18d092c beside the locked limits, 3 h 53 min,
-which built both outlines from one synthesized netlist through the ECO
-stage and gave SIGNOFF PASS in both, with lock passed and every own check
-passing. Release 1.2 is cut from it. Every figure through an SRAM rests on
+Both outlines are signed off. The figures below come from the thirteenth
+run (runs/routed_thirteenth.rst) unless a row names another: one `make
+signoff` from a clean clone of commit db7583d beside the locked limits,
+3 h 24 min, which built both outlines from one synthesized netlist through
+the ECO stage and gave SIGNOFF PASS in both, with lock passed and every own
+check passing. Release 1.3 is cut from it. Every figure through an SRAM rests on
 the typical-only SRAM views and is an estimate.
 
 ## Targets and results
 
 | target | limit | full outline | narrow outline | run | state |
 |---|---|---|---|---|---|
-| main clock, setup at SS | 937.5 ps | +3.96 ps | +3.92 ps | `signoff run`, twelfth | met |
-| hold at SS and FF | 0 ps | +3.77 ps | +4.44 ps | `signoff run`, twelfth | met |
-| sustained write rate | 98 beats / 100 cycles | 100.0 | same RTL | `test=workload` in `signoff run`, twelfth | met |
-| sustained halo rate | 98 beats / 100 cycles | 99.8 (WINDOWS = 4) | same RTL | `test=workload` in `signoff run`, twelfth | met |
+| main clock, setup at SS | 937.5 ps | +3.96 ps | +7.64 ps | `signoff run`, thirteenth | met |
+| hold at SS and FF | 0 ps | +3.77 ps | +4.03 ps | `signoff run`, thirteenth | met |
+| sustained write rate | 98 beats / 100 cycles | 100.0 | same RTL | `test=workload` in `signoff run`, thirteenth | met |
+| sustained halo rate | 98 beats / 100 cycles | 99.8 (WINDOWS = 4) | same RTL | `test=workload` in `signoff run`, thirteenth | met |
 | halo rate, windows over several tiles | none set; the requirements expect under one beat a cycle below 8 windows | 100.00 beats / 100 cycles over 2x2 and 3x3 tiles at WINDOWS = 4, as at 8; 33 to 71 for windows of two to eight beats at both settings | same RTL | `test=spanning`, `make runs` | measured |
-| first beat on a closed tile | 12 cycles | 12 | same RTL | `test=latency` in `signoff run`, twelfth | met, no cycle to spare |
-| size | about 50,000 cells (the limits plan 100,000; sign-off allows 150,000) | 63,932 cells after synthesis, 56,984 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), twelfth | over the plan |
-| SLVT share | 35% | 8.76% of all cells after the ECO stage | 8.46% | `make vt-share`, twelfth | met |
-| die area (locked goal) | 33,100 um2 | 218.592 x 151.2 um = 33,051 um2 | 207.36 x 151.2 um = 31,353 um2 (own goal 31,400) | flow/floorplan.tcl, `signoff run` (goals), twelfth | met |
-| utilization | 50% (full), about 55.5% (narrow) | 50.3% at placement, 55.8% after the ECO stage | 54.7% at placement, 60.0% after the ECO stage | floorplan check, twelfth | met |
-| pins | south wide buses in lane order, east control, east pins follow the edge | 605 south pins on M5, 115 east pins on M4 | south unchanged, east pins 11.232 um west in the same order | `make pin-compare`, doc/pin_compare.csv, twelfth | met |
-| global route overflow | none | 0 | 0 | flow log, twelfth | met |
-| signal layers | M1 to M7 | routed on M2 to M7 | routed on M2 to M7 | `signoff run` (routing), twelfth | met |
-| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | routing, DRC and LVS pass | routing, DRC and LVS pass | `signoff run`, twelfth | met |
-| static IR drop | 2.5% per rail | 0.83%, power 95.9 mW at TT, estimates | 0.83%, 95.4 mW | `signoff run`, twelfth | met |
-| equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass | equiv, rtl and frozen pass | `signoff run`, twelfth | met |
-| port register skew | 5% of the period or 30 ps (46.9 ps) | 33.7 ps at SS (30.8 ps in `signoff run`) | 23.6 ps (29.4 ps) | `make clock-report`, twelfth | met |
-| clock pin slew at TT | 60 ps | 25.9 ps | 32.8 ps | `signoff run`, twelfth | met |
-| signal slew at SS | 320 ps | none over, worst 317.7 ps | none over, worst 290.2 ps | `signoff run`, twelfth | met |
-| capacitance | Liberty limits | none over | none over | `signoff run`, twelfth | met |
-| scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, twelfth | met |
-| coverage | 90% of lines and branches | 100% (1,211 lines), 100% (524 branches) | same RTL | `signoff run`, twelfth | met, in CI |
-| mutants | 85% of all, 70% in control | 29 of 30, 18 of 20 | same RTL | `signoff run`, twelfth | met, 3 survivors explained in doc/testbench.rst |
+| first beat on a closed tile | 12 cycles | 12 | same RTL | `test=latency` in `signoff run`, thirteenth | met, no cycle to spare |
+| size | about 50,000 cells (the limits plan 100,000; sign-off allows 150,000) | 63,932 cells after synthesis, 56,984 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), thirteenth | over the plan |
+| SLVT share | 35% | 8.76% of all cells after the ECO stage | 8.41% | `make vt-share`, thirteenth | met |
+| die area (locked goal) | 33,100 um2 | 218.592 x 151.2 um = 33,051 um2 | 207.36 x 151.2 um = 31,353 um2 (own goal 31,400) | flow/floorplan.tcl, `signoff run` (goals), thirteenth | met |
+| utilization | 50% (full), about 55.5% (narrow) | 50.3% at placement, 55.8% after the ECO stage | 54.7% at placement, 60.0% after the ECO stage | floorplan check, thirteenth | met |
+| pins | south wide buses in lane order, east control, east pins follow the edge | 605 south pins on M5, 115 east pins on M4 | south unchanged, east pins 11.232 um west in the same order | `make pin-compare`, doc/pin_compare.csv, thirteenth | met |
+| global route overflow | none | 0 | 0 | flow log, thirteenth | met |
+| signal layers | M1 to M7 | routed on M2 to M7 | routed on M2 to M7 | `signoff run` (routing), thirteenth | met |
+| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | routing, DRC and LVS pass | routing, DRC and LVS pass | `signoff run`, thirteenth | met |
+| static IR drop | 2.5% per rail | 0.83%, power 95.9 mW at TT, estimates | 0.83%, 95.4 mW | `signoff run`, thirteenth | met |
+| equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass | equiv, rtl and frozen pass | `signoff run`, thirteenth | met |
+| port register skew | 5% of the period or 30 ps (46.9 ps) | 33.7 ps at SS (30.8 ps in `signoff run`) | 23.9 ps (27.7 ps) | `make clock-report`, thirteenth | met |
+| clock pin slew at TT | 60 ps | 25.9 ps | 33.9 ps | `signoff run`, thirteenth | met |
+| signal slew at SS | 320 ps | none over, worst 317.7 ps | none over, worst 301.0 ps | `signoff run`, thirteenth | met |
+| capacitance | Liberty limits | none over | none over | `signoff run`, thirteenth | met |
+| scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, thirteenth | met |
+| coverage | 90% of lines and branches | 100% (1,211 lines), 100% (524 branches) | same RTL | `signoff run`, thirteenth | met, in CI |
+| mutants | 85% of all, 70% in control | 29 of 30, 18 of 20 | same RTL | `signoff run`, thirteenth | met, 3 survivors explained in doc/testbench.rst |
 
-The full outline repeated the eleventh run (runs/routed_eleventh.rst)
-figure for figure. The narrow outline did not: it left the eleventh run's
-course at the tree stage's legalization and signed off with setup +3.92 ps
-and hold +4.44 ps (eleventh: +4.16 and +3.58 ps).
+The full outline repeated the eleventh and twelfth runs figure for figure.
+The narrow outline had left the eleventh run's course in the twelfth, at a
+legalization whose first pass failed; the legalizer's rip-up step after a
+failed search does not repeat from run to run (runs/narrow_repeat.rst).
+Since commit db7583d every legalization of the tree and global-route stages
+reaches 100 by 60 um from its first pass. No legalization failed in the
+thirteenth run, whose narrow outline equalled two trial runs through global
+routing and signed off with setup +7.64 ps and hold +4.03 ps (twelfth:
++3.92 and +4.44 ps).
 
 ## Open items
 
 signoff/pending is empty: both outlines pass every sign-off check.
 
-- Setup and hold margins are 4 to 5 ps in both outlines, and rest on the
+- Setup and hold margins are 4 to 8 ps in both outlines, and rest on the
   typical-only SRAM views. A chip-level analysis that reads hold a few ps
   worse than the block alone would miss.
-- The narrow outline does not repeat from run to run at a fixed thread
-  count, from the tree stage's legalization on (runs/routed_twelfth.rst).
-  The cause is not known. The full outline repeats exactly.
-- The check against the power grid took three sessions (38 min, about
+- The narrow outline's repeat is shown through global routing (three runs
+  equal, runs/narrow_repeat.rst); its detailed routing and ECO stage were
+  run once with the legalization change. The full outline repeats exactly.
+- The check against the power grid took three sessions (37 min, about
   21 GB each) in the full outline, since the router stops on pins of nets
-  that it was not given (DRT-1231) and each session adds more nets. In the
-  narrow outline it reads a marker at data bank 4's `wd_in[5]` that the
-  sign-off deck does not find.
+  that it was not given (DRT-1231) and each session adds more nets. The
+  marker that it read in the twelfth run's narrow outline, at data bank 4's
+  `wd_in[5]` and not found by the sign-off deck, did not occur in the
+  thirteenth run.
 - The registered copy of the main reset near each unit is not built; no
   clock gate enable misses setup.
 - `make signoff` needs about 35 GB at its peak (two sign-off runs side by
@@ -80,15 +86,22 @@ signoff/pending is empty: both outlines pass every sign-off check.
 
 ## Release
 
-Version 1.2 is the commit tagged `v1.2`. Its design and flow are those of
-commit 18d092c, and its figures are the twelfth run's `make signoff`
-(runs/routed_twelfth.rst, runs/signoff.csv); the commits after 18d092c
+Version 1.3 is the commit tagged `v1.3`. Its design and flow are those of
+commit db7583d, and its figures are the thirteenth run's `make signoff`
+(runs/routed_thirteenth.rst, runs/signoff.csv); the commits after db7583d
 change only documents, run records, pictures and runs/signoff.csv. Signed
 off: both outlines, SIGNOFF PASS from one clean `make signoff`, with every
 own check passing. The hand-off views were built by `make views
-views-narrow` from the twelfth run's ECO databases, and `signoff run
---release` on both configurations from the tagged commit gave SIGNOFF PASS
-in both, with lock and record passed (runs/release_1_2.rst).
+views-narrow` from the thirteenth run's ECO databases, and `signoff run
+--release` on both configurations from the tagged commit is recorded in
+runs/release_1_3.rst, committed after the tag. Since release 1.2 only the legalization's reach in
+the tree and global-route stages changed (runs/narrow_repeat.rst): the full
+outline is the same cell for cell, and the narrow outline's placement and
+routing differ from release 1.2's from the tree stage on.
+
+Version 1.2 is commit e759e28, tagged `v1.2`, with the twelfth run's
+figures (runs/routed_twelfth.rst); its release run gave SIGNOFF PASS in both
+outlines (runs/release_1_2.rst).
 
 Since release 1.1 the flow gained a second late slew repair at global route,
 a bound on how early the tree clocks an SRAM, and an ECO stage that walks
@@ -134,7 +147,7 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make eco eco-narrow` | the ECO stage on each routed database (flow/eco.tcl): VT swaps on failing setup paths, of clock gates whose enables fail setup and of clock drivers over the clock slew limit at TT, and back on hold paths, which move no wire; then a repair with only the changed nets routed globally and every net routed again in detail from its guides, kept only if the route ends clean (`ECO_ROUTED_REPAIR=0` leaves it out); then a VT touch-up on the extraction of the result (flow/eco_vt.tcl), a new route of any net with a marker against VDD or VSS in up to four sessions (flow/eco_markers.tcl), its final report and GDS; sign-off, the own checks and the views read its database |
 | `make eco-touchup eco-touchup-narrow` | the ECO stage's touch-up, check against the power grid, final report and GDS alone, on the ECO database that is there |
 | `make views views-narrow` | hand-off views in build/views/ from the ECO databases: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, and each mode's constraints resolved into a stand-alone SDC (doc/integration.rst) |
-| `make signoff` | both outlines from a clean checkout through the ECO stage, then `make signoff-checks`: `signoff run` on both and the project's own checks of both ECO databases side by side (3 h 53 min at `-j2 FLOW_THREADS=6` in the twelfth run, of which the ECO stage about 1 h 40 min and the checks 29 min, and about 35 GB at the sign-off peak); `SIGNOFF_FLAGS=--record` keeps the figures in runs/signoff.csv |
+| `make signoff` | both outlines from a clean checkout through the ECO stage, then `make signoff-checks`: `signoff run` on both and the project's own checks of both ECO databases side by side (3 h 24 min at `-j2 FLOW_THREADS=6` in the thirteenth run, 3 h 53 min in the twelfth, of which the ECO stage about 1 h 30 min and the checks 23 to 29 min, and about 35 GB at the sign-off peak); `SIGNOFF_FLAGS=--record` keeps the figures in runs/signoff.csv |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain of a database, four-state reset simulation of the RTL |
 | `make clock-report`, `make vt-share`, `make pin-compare` | skew and insertion at port registers and SRAM clock pins, SLVT share, pin table between the outlines (committed as doc/pin_compare.csv) |
 | `make layout-pictures` | the placement pictures of both ECO databases, runs/layout_*.png |
