@@ -93,8 +93,8 @@ change only documents, run records, pictures and runs/signoff.csv. Signed
 off: both outlines, SIGNOFF PASS from one clean `make signoff`, with every
 own check passing. The hand-off views were built by `make views
 views-narrow` from the thirteenth run's ECO databases, and `signoff run
---release` on both configurations from the tagged commit is recorded in
-runs/release_1_3.rst, committed after the tag. Since release 1.2 only the legalization's reach in
+--release` on both configurations from the tagged commit gave SIGNOFF PASS
+in both, with lock and record passed (runs/release_1_3.rst). Since release 1.2 only the legalization's reach in
 the tree and global-route stages changed (runs/narrow_repeat.rst): the full
 outline is the same cell for cell, and the narrow outline's placement and
 routing differ from release 1.2's from the tree stage on.
