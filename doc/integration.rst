@@ -363,8 +363,9 @@ Scan
 Full scan: every functional flop is a scan flop (11,819, the thirteenth run's
 ``scan_chains.txt`` and ``make scan-shift``) except the six flops of the
 three reset synchronizers, which need an asynchronous reset and are
-bypassed by ``test_mode``. Clock gates take their test enable from
-``scan_en``.
+bypassed by ``test_mode``, and the spare flops (Spare cells, above), whose
+scan pins are tied low until a change uses them. Clock gates take their test
+enable from ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +396,36 @@ bypassed by ``test_mode``. Clock gates take their test enable from
   functional ports keep their functional budgets.
 - ``make scan-shift`` passes on all eight chains of both ECO databases
   (thirteenth run). Shift-mode removal and hold are met.
+
+Spare cells
+-----------
+
+Both outlines carry groups of spare cells in their base layers for a metal-only change. The plan and its
+derivation are in the floorplan part of the specification (Spare cells).
+
+- Where: 44 groups in the full outline and 39 in the narrow one, on a grid of 16.2 by 10.8 um east of the
+  west edge of the last bank pair (register block, release path, window slots, lookup, sequencer) and of
+  27.0 by 14.04 um in the datapath band west of it. None lies in the 10.8 um of pin rows along the south and
+  east edges, in a bank channel or its mouth, or in the east strip of the full outline.
+- Mix of a group (all LVT): three ``SDFHx1``, four ``AO22x1``, two ``NAND2x1``, two ``NOR2x1``, one
+  ``INVx1``, one ``BUFx2``, one ``BUFx12f``, and one ``TIELOx1`` and one ``TIEHIx1``.
+- Names: ``spare_gNN_CELL`` (for example ``spare_g07_flop1``), with tie nets ``spare_gNN_lo`` and
+  ``spare_gNN_hi``.
+- Ties: NAND inputs on the group's high net, every other input on its low net. The flops' ``D``, ``SI``
+  and ``SE`` are low, so they are in functional mode and on no scan chain. Outputs are open.
+- Clocks: each spare flop's ``CLK`` is on a leaf of the ``clk`` tree, balanced with the other ungated
+  registers.
+- Every spare cell is fixed (``FIRM``). Gates and tie cells are ``dont_touch``.
+
+A metal-only change uses them as follows:
+
+1. Pick groups near the logic that the change connects to, flops first.
+2. For each input that the change drives, disconnect it from the tie net and connect it to its new net. The
+   other inputs of the cell stay tied.
+3. Connect the outputs, and leave unused cells as they are.
+4. Route the changed nets with the base layers held: incremental global route, the touched nets' wires
+   destroyed, detailed route, then the sign-off run with a ``[frozen]`` table that keeps ``base_layers``
+   and the pins against this release's routed database.
 
 Views
 -----

@@ -41,7 +41,9 @@ chain back from ``scan_out[i]`` through buffers and inverters to
 the database. Its parity counts the flops and the inverters on the way,
 because the ASAP7 scan flop drives QN only. The trace fails a chain that
 passes any other cell, reaches another port or meets an open pin, and it
-fails every scan flop that no chain passes. It then writes the netlist
+fails every scan flop that no chain passes. Spare flops (``spare_`` prefix)
+are left out of that count and printed as not scanned, since their scan
+pins are tied, and a chain that passes one fails. It then writes the netlist
 without the physical-only cells (taps now, fill and decaps after routing).
 
 scripts/scan_sim.v shifts that netlist with ``test_mode`` and ``scan_en``

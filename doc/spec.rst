@@ -394,6 +394,11 @@ placement. The ASAP7 scan flop has only an inverted output, so chains invert.
 No chain ends on the first stage of a synchronizer. In the ``shift`` mode both
 clocks run at 10 ns.
 
+The spare flops (``spare_`` prefix) are not scanned. Their ``D``, ``SI`` and
+``SE`` are tied low until a metal change puts them to use, so they capture
+nothing that a test could observe, and a chain through them would have to be
+cut and joined again in metal whenever one is used.
+
 Test port budgets
 ~~~~~~~~~~~~~~~~~
 

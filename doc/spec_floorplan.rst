@@ -74,6 +74,132 @@ Pins
 
 The pin order and its placement rules are in the pin order note. South pins are on M5 and east pins on M4.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells in its base layers, so that a late functional change can be made
+in metal alone. We size them for the change that is most likely: a status register of 20 to 30 flops with
+its read multiplexer and a few gates of control, placed anywhere in the datapath band or in the control
+region in the east.
+
+Such a change takes about 30 flops, 30 to 32 read multiplexer cells (one AO22 per read bit, merging the new
+field into the read data), 8 to 10 two-input gates for the address decode and the write and clear strobes,
+a few inverters and buffers, and one strong driver for the select that fans out to the read bits. That is
+about 80 cells, or 1.2% of the 63,932 cells of the routed block, and it is the figure that the groups must
+offer near the place of the change. Flops are the scarce item, so a group holds three of them, and the rest
+of its mix gives each of ten groups more of every other kind than the change needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - Per group
+     - Inputs tied to
+     - Use
+   * - ``SDFHx1``
+     - 3
+     - low (``D``, ``SI``, ``SE``), ``CLK`` on the tree
+     - register bits
+   * - ``AO22x1``
+     - 4
+     - low
+     - read multiplexer, 2:1 multiplexer with an inverter
+   * - ``NAND2x1``
+     - 2
+     - high
+     - decode and strobes
+   * - ``NOR2x1``
+     - 2
+     - low
+     - decode and strobes
+   * - ``INVx1``
+     - 1
+     - low
+     - polarity, multiplexer select
+   * - ``BUFx2``
+     - 1
+     - low
+     - short repeater
+   * - ``BUFx12f``
+     - 1
+     - low
+     - a select or a long wire
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 
+     - the group's two tie nets
+
+A group is 16 cells and 2.43 um2, packed into three rows over 3.2 um. Ten groups hold 30 flops, 40 AO22,
+40 two-input gates and 10 strong drivers.
+
+Number and spread
+~~~~~~~~~~~~~~~~~
+
+The groups stand on a grid. Its pitch is 16.2 by 10.8 um in the control region, which starts at the west
+edge of the last bank pair (123.7 um) and holds the register block, the release path, the window slots, the
+lookup and the sequencer, and 27.0 by 14.04 um in the datapath band west of it. A group then serves
+175 um2 of the control region and 379 um2 of the band, so the ten groups that a change needs lie within
+about 24 um of an inner point of the control region and 35 um of one in the band. The grid starts 10.8 um
+above the south core edge, so the pin rows, where the port registers and their repeaters sit, stay clear.
+It also stays 10.8 um inside the east core edge, 5.4 um clear of the bank channels and their mouths, and
+west of the east strip in the full outline. The chain memory's pocket has no rows. Each grid point is moved
+onto a row and the site grid, and then east a site at a time, up to 2.7 um, until the group clears the tap
+cells.
+
+The script (``flow/spare_cells.tcl``) runs after tap insertion in both outlines and reads each outline's own
+core, macros and rows, so the narrow outline keeps fewer groups in the east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Groups
+     - Cells
+     - Area
+     - Share of the 63,932 cells
+   * - full
+     - 44
+     - 704
+     - 107.1 um2
+     - 1.10%
+   * - narrow
+     - 39
+     - 624
+     - 95.0 um2
+     - 0.98%
+
+In the first placement with the spare cells the register block's cells centre at (199.6, 44.0) um, the
+release path's at (183.1, 66.3) um and the window slots' at (162.5, 43.8) um, all in the control region.
+The floorplan check requires the counts above, at least ten groups within 40 um of each of those three
+centres, and a group within 28 um of every row point of the band and of the region east of the header
+column.
+
+Ties, clocks and VT
+~~~~~~~~~~~~~~~~~~~
+
+Each group has one TIELO and one TIEHI cell, and every input of its gates is on one of their two nets. A
+metal change frees one input at a time by cutting it from the tie net, and the other inputs stay tied. NAND
+inputs are tied high and all others low, so that a gate with one input freed passes that input, and the
+tied inputs keep their non-controlling values. Outputs are left open.
+
+The spare flops' clock pins are on the ``clk`` net before the tree is built, so the tree gives each a leaf
+like any ungated register. A spare flop that a change puts to use is then already clocked inside the
+registers' skew, and no clock wire has to be drawn in metal, which would load a leaf buffer and move the
+arrival of its other registers. The thirteenth run's clock report shows the room for the extra leaves:
+clock pin slew at TT was 25.9 ps against the 60 ps limit, and the skew at the port registers 30.8 ps. The
+132 spare flops of the full outline add 1.1% to the 11,819 scan flops. ``D``, ``SI`` and ``SE`` are tied low, so the spare
+flops stay in functional mode and off the scan chains.
+
+Spare cells are LVT, like the flops, the clock buffers and most of the logic. The VT is fixed in the base
+layers, so a metal change cannot swap it later, and LVT meets the clock period for a short status path
+without adding to the SLVT share (limit 35%). Gates and tie cells are ``dont_touch``, so that no repair
+removes or resizes them. The flops are not, because the tree builder must move their clock pins onto a
+leaf. Every spare cell is fixed after insertion, so placement, the tree, repair, routing and the ECO stage
+leave it in place.
+
+The spare cells are a physical insertion and are not part of the synthesized netlist. The narrow outline
+starts from the same netlist as the full one.
+
 Power grid
 ----------
 

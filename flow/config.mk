@@ -39,7 +39,7 @@ export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
 export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
-export POST_TAPCELL_TCL = $(flow_dir)/pocket.tcl
+export POST_TAPCELL_TCL = $(flow_dir)/after_taps.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
 
 # PLACEMENT

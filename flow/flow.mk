@@ -172,13 +172,14 @@ floorplan_check = FULL_DB=$(full_build)/tile_cache_placed.odb NARROW_DB=$(narrow
 check-floorplan: placed placed-narrow
 	$(floorplan_check)
 
-# A flipped bank and a moved pin must each be caught, by the rule that they break.
+# A flipped bank, a moved pin, a forked chain, a removed spare group and an unfixed spare cell must each be
+# caught, by the rule that they break.
 check-floorplan-fails: placed placed-narrow
 	mkdir -p $(full_build)/bad
 	PLACED_DB=$(full_build)/tile_cache_placed.odb BAD_DIR=$(full_build)/bad \
 		$(openroad_batch) $(flow_root)/tests/cases/floorplan_bad/make_bad.tcl
 	for case in "macro_flipped:is R0, not MY" "pin_moved:south pins are not in the table's order" \
-		"chain_forked:forks after"; do \
+		"chain_forked:forks after" "spare_removed:spare groups, fewer than" "spare_unfixed:is PLACED, not fixed"; do \
 		name=$${case%%:*}; \
 		if $(subst FULL_DB=$(full_build)/tile_cache_placed.odb,FULL_DB=$(full_build)/bad/$$name.odb,$(floorplan_check)) \
 			> $(full_build)/bad/$$name.log 2>&1; then \

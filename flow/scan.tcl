@@ -2,9 +2,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_clocks {clk clk clk clk clk clk clk hclk}
 
+# Spare flops (spare_ prefix, flow/spare_cells.tcl) stay off the chains.
 proc scan_flops {block} {
     set flops {}
     foreach inst [$block getInsts] {
+        if {[string match {spare_*} [$inst getName]]} continue
         if {[string match {SDF*} [[$inst getMaster] getName]]} { lappend flops $inst }
     }
     return $flops

@@ -26,6 +26,7 @@ proc load_outline {db_file} {
         core_north [um [$core yMax]] core_west [um [$core xMin]]]
 
     set cell_area 0.0
+    set spare_area 0.0
     set macro_area 0.0
     dict set outline macros {}
     foreach inst [$block getInsts] {
@@ -37,10 +38,13 @@ proc load_outline {db_file} {
                 [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
         } elseif {[$master getType] eq "CORE"} {
             set cell_area [expr {$cell_area + [area_um2 $master]}]
+            if {[string match {spare_*} [$inst getName]]} { set spare_area [expr {$spare_area + [area_um2 $master]}] }
         }
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     dict set outline utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+    dict set outline utilization_without_spares [expr {100.0 * ($cell_area - $spare_area) / ($core_area - $macro_area)}]
+    dict set outline core_south [um [$core yMin]]
 
     dict set outline pins {}
     foreach bterm [$block getBTerms] {
@@ -67,9 +71,10 @@ close $table
 proc check_outline {label outline target expected strip_west} {
     # UTILIZATION
     set utilization [dict get $outline utilization]
-    puts [format "%s utilization %.1f%% (target %.1f%%)" $label $utilization $target]
-    if {abs($utilization - $target) > 3.0} {
-        fail [format "%s utilization %.1f%% is outside %.1f%% +- 3" $label $utilization $target]
+    puts [format "%s utilization %.1f%% with the spare cells, %.1f%% without (target %.1f%%)" $label $utilization \
+        [dict get $outline utilization_without_spares] $target]
+    if {abs($utilization - $target) > 1.0} {
+        fail [format "%s utilization %.1f%% is more than one point off %.1f%%" $label $utilization $target]
     }
 
     # DATA BANKS
@@ -228,7 +233,9 @@ proc check_chains {block} {
     set unscanned {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match {SDF*} $master]} {
+        if {[string match {SDF*} $master] && [string match {spare_*} [$inst getName]]} {
+            if {[dict exists $on_chain $inst]} { fail "spare flop [$inst getName] is on chain" }
+        } elseif {[string match {SDF*} $master]} {
             if {![dict exists $on_chain $inst]} { fail "scan flop [$inst getName] is on no chain" }
             if {[dict exists $on_chain $inst] && [dict get $on_chain $inst] > 1} { fail "[$inst getName] is on two chains" }
         } elseif {[string match {DFF*} $master]} {
@@ -239,6 +246,162 @@ proc check_chains {block} {
         if {![string match {*DFFASR*} $name]} { fail "flop $name has no scan" }
     }
     puts "flops without a scan twin (asynchronous reset): [llength $unscanned]"
+}
+
+# SPARE CELL GROUPS
+# Every group has the planned mix, fixed in place, with each input on one of the group's own tie nets and
+# each flop's clock on the tree of clk. Outputs are open. Groups keep out of the pin rows, the bank channels
+# and their mouths, and the east strip. Every row point of the datapath band and of the region east of the
+# header column has a group within 28 um, and the centre of the register block, the release path and the
+# window slots each has at least 10 groups within 40 um.
+set spare_mix {AO22x1 4 BUFx12f 1 BUFx2 1 INVx1 1 NAND2x1 2 NOR2x1 2 SDFHx1 3 TIEHIx1 1 TIELOx1 1}
+
+proc module_centre {block prefix} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $prefix [$inst getName]]} continue
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+        incr count
+    }
+    if {$count == 0} { error "no cell matches $prefix" }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc check_spares {label outline minimum_groups strip_west} {
+    set block [dict get $outline block]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match {spare_*} [$inst getName]]} continue
+        if {![regexp {^(spare_g\d+)_\w+$} [$inst getName] -> group]} {
+            fail "$label spare cell [$inst getName] belongs to no group"
+            continue
+        }
+        dict lappend groups $group $inst
+    }
+
+    set centres {}
+    dict for {group cells} $groups {
+        set mix [dict create]
+        set tie_nets [dict create]
+        set x0 1e9; set y0 1e9; set x1 -1e9; set y1 -1e9
+        foreach inst $cells {
+            set master [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
+            dict incr mix $master
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                fail "$label spare cell [$inst getName] is [$inst getPlacementStatus], not fixed"
+            }
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [um [$box xMin]])}]
+            set y0 [expr {min($y0, [um [$box yMin]])}]
+            set x1 [expr {max($x1, [um [$box xMax]])}]
+            set y1 [expr {max($y1, [um [$box yMax]])}]
+            if {[string match {TIE*} $master]} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set tie_nets [[$iterm getNet] getName] $inst }
+                }
+            }
+        }
+        set mix [lsort -stride 2 -index 0 $mix]
+        if {$mix ne $::spare_mix} { fail "$label $group holds $mix, not $::spare_mix" }
+        if {[dict size $tie_nets] != 2} { fail "$label $group has [dict size $tie_nets] tie nets, not 2" }
+        foreach inst $cells {
+            if {[string match {TIE*} [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {$net ne "NULL"} { fail "$label spare output [$inst getName]/$pin drives [$net getName]" }
+                } elseif {$pin eq "CLK"} {
+                    if {[clock_port $inst] ne "clk"} { fail "$label spare flop [$inst getName] is not clocked from clk" }
+                } elseif {$net eq "NULL" || ![dict exists $tie_nets [$net getName]]} {
+                    fail "$label spare input [$inst getName]/$pin is not on a tie net of $group"
+                }
+            }
+        }
+
+        set box [list $x0 $y0 $x1 $y1]
+        if {$y0 < [dict get $outline core_south] + 10.8} { fail "$label $group lies in the south pin rows" }
+        if {$x1 > [dict get $outline core_east] - 10.8} { fail "$label $group lies in the east pin rows" }
+        if {$x1 > $strip_west} { fail "$label $group reaches into the east strip" }
+        if {[overlaps_any $box [dict get $outline channels]]} { fail "$label $group lies in a bank channel or its mouth" }
+        lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    puts "$label spare groups: [dict size $groups], [llength [join [dict values $groups]]] cells"
+    if {[dict size $groups] < $minimum_groups} {
+        fail "$label has [dict size $groups] spare groups, fewer than $minimum_groups"
+    }
+
+    # SPREAD
+    set worst 0.0
+    set worst_point {}
+    foreach point [dict get $outline row_points] {
+        lassign $point px py
+        set nearest 1e9
+        foreach centre $centres {
+            set nearest [expr {min($nearest, hypot([lindex $centre 0] - $px, [lindex $centre 1] - $py))}]
+        }
+        if {$nearest > $worst} { set worst $nearest; set worst_point $point }
+    }
+    puts [format "%s farthest row point from a spare group: %.1f um at %s" $label $worst $worst_point]
+    if {$worst > 28.0} { fail [format "%s row point %s is %.1f um from the nearest spare group" $label $worst_point $worst] }
+    foreach {name prefix} {"register block" u_regs.* "release path" u_hazard_tracker.u_release_path.* \
+        "window slots" u_halo_engine.g_slot*} {
+        lassign [module_centre $block $prefix] mx my
+        set near 0
+        foreach centre $centres {
+            if {hypot([lindex $centre 0] - $mx, [lindex $centre 1] - $my) <= 40.0} { incr near }
+        }
+        puts [format "%s %s at %.1f %.1f: %d spare groups within 40 um" $label $name $mx $my $near]
+        if {$near < 10} { fail "$label has $near spare groups within 40 um of the $name, fewer than 10" }
+    }
+}
+
+proc overlaps_any {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { return 1 }
+    }
+    return 0
+}
+
+# Bank channels with their mouths, and row points every 5.4 um in the datapath band and east of the header
+# column, from the database's own macros and rows.
+proc spare_regions {outline} {
+    set block [dict get $outline block]
+    set banks {}
+    foreach macro [dict get $outline macros] {
+        if {[lindex $macro 1] eq "fakeram_256x128"} { lappend banks $macro }
+    }
+    set banks [lsort -real -index 3 $banks]
+    set bank_bottom [lindex [lindex $banks 0] 4]
+    set column_east [tcl::mathfunc::max {*}[lmap macro [dict get $outline macros] {lindex $macro 5}]]
+    set channels {}
+    foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
+        set west [lindex $left 5]
+        set east [lindex $right 3]
+        if {$east - $west < 1.0} continue
+        lappend channels [list [expr {$west - 5.4}] [expr {$bank_bottom - 5.4}] [expr {$east + 5.4}] [dict get $outline core_north]]
+    }
+    set points {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [um [$box yMin]]
+        if {round(($y - [dict get $outline core_south]) / 0.27) % 20 != 0} continue
+        for {set x [expr {[um [$box xMin]] + 2.7}]} {$x < [um [$box xMax]]} {set x [expr {$x + 5.4}]} {
+            if {$y >= $bank_bottom && $x < $column_east} continue
+            if {[overlaps_any [list $x $y $x $y] $channels]} continue
+            lappend points [list [format %.2f $x] [format %.2f $y]]
+        }
+    }
+    dict set outline channels $channels
+    dict set outline row_points $points
+    return $outline
 }
 
 # ROUTING LAYERS
@@ -289,6 +452,7 @@ set full [starting_utilization [load_outline $::env(FULL_DB)] full FULL_PLACED_D
 set strip_west [expr {0.95 * [dict get $full die_x]}]
 check_outline full $full 50.0 $expected $strip_west
 check_chains [dict get $full block]
+check_spares full [spare_regions $full] 44 $strip_west
 check_layers full [dict get $full block] $::env(MAX_ROUTING_LAYER)
 set full_macros [dict get $full macros]
 set full_pins [dict get $full pins]
@@ -301,6 +465,7 @@ if {[info exists ::env(NARROW_DB)] && $::env(NARROW_DB) ne ""} {
     set narrow [starting_utilization [load_outline $::env(NARROW_DB)] narrow NARROW_PLACED_DB]
     check_outline narrow $narrow 55.5 $expected $strip_west
     check_chains [dict get $narrow block]
+    check_spares narrow [spare_regions $narrow] 39 $strip_west
     check_layers narrow [dict get $narrow block] $::env(MAX_ROUTING_LAYER)
     if {[lsort $full_macros] ne [lsort [dict get $narrow macros]]} { fail "macros differ between the outlines" }
     foreach macro [dict get $narrow macros] {

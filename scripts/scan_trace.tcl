@@ -22,9 +22,16 @@ proc net_driver {net} {
 # Each chain is followed back from scan_out through buffers and inverters to its scan_in. The length is the
 # number of scan flops passed, the parity that of the flops and inverters, since a scan flop drives QN only.
 # A chain that cannot be traced gets -1 for both.
+# Spare flops (spare_ prefix) are not scanned: their scan pins are tied until a change puts them to use.
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match {SDF*} [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+    if {![string match {SDF*} [[$inst getMaster] getName]]} continue
+    if {[string match {spare_*} [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
+    dict set scan_flops [$inst getName] 0
 }
 set step_limit [expr {[llength [$block getInsts]] + 1}]
 
@@ -56,6 +63,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set master [[$inst getMaster] getName]
         set pin [[$driver getMTerm] getName]
         if {[string match {SDF*} $master] && $pin eq "QN"} {
+            if {![dict exists $scan_flops [$inst getName]]} {
+                set problem "the chain passes the spare flop [$inst getName]"
+                break
+            }
             if {[dict get $scan_flops [$inst getName]] != 0} {
                 set problem "[$inst getName] is passed twice"
                 break
@@ -92,7 +103,7 @@ set off_chain {}
 dict for {name chain} $scan_flops {
     if {$chain == 0} { lappend off_chain $name }
 }
-puts "Scan trace: [dict size $scan_flops] scan flops, [llength $off_chain] on no chain"
+puts "Scan trace: [dict size $scan_flops] scan flops, [llength $off_chain] on no chain, $spare_flops spare flops not scanned"
 foreach name [lrange $off_chain 0 9] {
     puts "SCAN FAIL $name is on no chain"
 }

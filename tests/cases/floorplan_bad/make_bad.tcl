@@ -64,3 +64,26 @@ $scan_input disconnect
 $scan_input connect [[$first findITerm QN] getNet]
 odb::write_db $database $::env(BAD_DIR)/chain_forked.odb
 puts "[$third getName] takes its scan input from [$first getName]"
+
+# SPARE GROUP REMOVED
+set database [load $::env(PLACED_DB)]
+set block [[$database getChip] getBlock]
+set removed 0
+foreach inst [$block getInsts] {
+    if {[string match {spare_g00_*} [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+if {$removed == 0} { error "no spare group spare_g00 to remove" }
+odb::write_db $database $::env(BAD_DIR)/spare_removed.odb
+puts "removed the $removed cells of spare_g00"
+
+# SPARE CELL UNFIXED
+set database [load $::env(PLACED_DB)]
+set block [[$database getChip] getBlock]
+set inst [$block findInst spare_g01_flop0]
+if {$inst eq "NULL"} { error "no spare cell spare_g01_flop0 to unfix" }
+$inst setPlacementStatus PLACED
+odb::write_db $database $::env(BAD_DIR)/spare_unfixed.odb
+puts "spare_g01_flop0 is PLACED"
