@@ -69,8 +69,12 @@ puts "[$third getName] takes its scan input from [$first getName]"
 set database [load $::env(PLACED_DB)]
 set block [[$database getChip] getBlock]
 set removed 0
+foreach net {spare_g00_lo spare_g00_hi} {
+    if {[$block findNet $net] ne "NULL"} { [$block findNet $net] setDoNotTouch 0 }
+}
 foreach inst [$block getInsts] {
     if {[string match {spare_g00_*} [$inst getName]]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
     }
