@@ -36,6 +36,17 @@ foreach bterm [$block getBTerms] {
     dict lappend pins $edge [centre $box]
     dict lappend layers $edge [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
 }
+# Spare groups (flow/spare_cells.tcl), one marker at the centre of each.
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    if {![dict exists $spare_groups $group]} { dict set spare_groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    lassign [dict get $spare_groups $group] x0 y0 x1 y1
+    dict set spare_groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+
 proc caption {edge} {
     return [list [llength [dict get $::pins $edge]] "$edge pins" [join [lsort -unique [dict get $::layers $edge]] /]]
 }
@@ -78,6 +89,14 @@ gui::show {
             gui::add_label [expr {$die_width + 3.5}] $y $text "left center" yellow 12
             set y [expr {$y - 4}]
         }
+    }
+    dict for {group box} $spare_groups {
+        lassign $box x0 y0 x1 y1
+        gui::add_label [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]] \
+            "\u25a0" center magenta 9
+    }
+    if {[dict size $spare_groups]} {
+        gui::add_label [expr {$die_width - 4}] -8.5 "\u25a0 [dict size $spare_groups] spare groups" "right center" magenta 12
     }
     gui::add_ruler 4 -8.5 24 -8.5 "scale (um)" scale
     # The die with room for the markers, captions and scale, 1,000 pixels across.

@@ -52,3 +52,11 @@ figures through an SRAM rest on the typical-only SRAM views and are estimates.
 
 Against release 1.1 (runs/release_1_1.rst), slack, clocks and electrical now pass in both outlines, and
 both configurations give SIGNOFF PASS under the release bars.
+
+Changes since release 1.1
+-------------------------
+
+The flow gained a second late slew repair at global route, a bound on how early the tree clocks an SRAM,
+and an ECO stage that walks paths from their start, swaps clock drivers for the TT clock slew, repairs on
+the routed database, routes every net again from its kept guides, ends with a VT touch-up and routes again
+any net with a marker against the power grid (runs/routed_tenth.rst, runs/routed_eleventh.rst).

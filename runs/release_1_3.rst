@@ -50,3 +50,11 @@ two release runs were then started side by side at 22:22 with nothing else runni
 Not applicable in both: antenna (the kit has no antenna rules), rebuilt (no rebuilt view is listed), levels
 (the block is flat) and faults (none listed). Every figure equals the thirteenth run's. The timing and power
 figures through an SRAM rest on the typical-only SRAM views and are estimates.
+
+Changes since release 1.2
+-------------------------
+
+Only the legalization's reach in the tree and global-route stages changed (runs/narrow_repeat.rst). The
+full outline is the same cell for cell as in release 1.2, and the narrow outline's placement and routing
+differ from release 1.2's from the tree stage on. The commits after db7583d up to the tag change only
+documents, run records, pictures and runs/signoff.csv.
