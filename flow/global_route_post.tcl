@@ -12,6 +12,12 @@ proc report_drv {when} {
 }
 
 report_drv "after the stage's repair"
+
+# CHAIN ENDS
+# The scan chains' end flops are picked again on the global route's estimates (flow/chain_ends.tcl), ahead
+# of the repairs below, which then see the new scan paths.
+source [file join [file dirname [file normalize [info script]]] chain_ends.tcl]
+report_drv "after the chain ends"
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
