@@ -386,7 +386,9 @@ enable from ``scan_en``.
 - The chains are stitched by place after placement and again by clock leaf
   after the tree (``flow/scan.tcl``). Each chain begins
   and ends on a flop whose clock arrives near the mean of its clock's
-  registers, since its first and last flops are port registers. The ASAP7
+  registers, since its first and last flops are port registers. At global
+  route an end more than 15 ps from the port registers' mean is replaced by
+  the nearest-to-mean flop of the 150 at that end (``flow/chain_ends.tcl``). The ASAP7
   scan flop has only an inverted output, so the chains invert. No chain
   ends on the first stage of a synchronizer.
 - Shift mode (``constraints/shift.sdc``): both clocks at 10 ns and

@@ -170,9 +170,12 @@ core, macros and rows, so the narrow outline keeps fewer groups in the east:
 
 In the first placement with the spare cells the register block's cells centre at (199.6, 44.0) um, the
 release path's at (183.1, 66.3) um and the window slots' at (162.5, 43.8) um, all in the control region.
-The floorplan check requires the counts above, at least ten groups within 40 um of each of those three
-centres, and a group within 28 um of every row point of the band and of the region east of the header
-column.
+The floorplan check (``scripts/check_floorplan.tcl``) requires the counts above, the mix in every group,
+every spare cell fixed, every input on one of its group's two tie nets, every flop clocked from ``clk``,
+open outputs, no group in a keep-out, at least ten groups within 40 um of each of those three centres,
+and a group within 28 um of every row point of the band and of the region east of the header column.
+``make check-floorplan-fails`` shows it failing on a copy of the placed database with one group removed
+and on one with a spare flop no longer fixed.
 
 Ties, clocks and VT
 ~~~~~~~~~~~~~~~~~~~
