@@ -203,6 +203,28 @@ leave it in place.
 The spare cells are a physical insertion and are not part of the synthesized netlist. The narrow outline
 starts from the same netlist as the full one.
 
+Sign-off with spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read how each check of the sign-off command judges cells with tied inputs and open outputs, and ran
+structure and equiv on a trial placement with the spare cells before the routed runs:
+
+- structure lists latches, loops, constant outputs and unread inputs of the block's ports, undriven nets
+  and nets with several drivers. Every spare input is on a driven tie net and the open outputs have no net,
+  so nothing is listed. It passed with no entry.
+- equiv and rtl compare the block's outputs and the next state of the registers that the synthesized
+  netlist and the RTL have. The spare flops and gates feed nothing, so they lie outside every compared cone.
+  equiv passed with no entry.
+- frozen: the narrow configuration keeps only the ports against the synthesized netlist, and spare cells
+  add no port. A later metal-only change keeps the base layers against the routed database of this release,
+  which holds the spare cells already, so reconnecting them needs no exception.
+- clocks: the spare flops are registers on ``clk`` and their clock pins are held to the clock pin slew
+  limit like any other. They are on no port path, so the port register skew does not count them.
+- Sign-off does not trace scan chains. Our scan shift simulation leaves the spare flops out and prints
+  their count (Scan shift and reset simulations, Scan shift).
+
+So no ``[[allow]]`` entry names the spare cells, and no check needed a pending row.
+
 Power grid
 ----------
 

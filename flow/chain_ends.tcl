@@ -142,9 +142,10 @@ foreach clock [lsort -unique $chain_clocks] {
     puts [format "chain_ends: %s port registers' mean %.1f ps" $clock [dict get $means $clock]]
 }
 
-global_route -start_incremental
+# Every end is chosen first, on the timing of the database as it stands, and the scan inputs are moved
+# after that, inside one incremental route.
 set moves 0
-set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set chains {}
 foreach clock $chain_clocks index {0 1 2 3 4 5 6 7} {
     lassign [chain_flops $block $index] flops head
     set mean [dict get $means $clock]
@@ -179,13 +180,19 @@ foreach clock $chain_clocks index {0 1 2 3 4 5 6 7} {
         set order [expr {$end eq "first" ? [linsert $order 0 $inst] : [concat $order [list $inst]]}]
         incr moves
     }
+    lappend chains [list $index $flops $head $order]
+}
 
-    # Each scan input whose predecessor changed takes the predecessor's output directly.
+# Each scan input whose predecessor changed takes the predecessor's output directly.
+global_route -start_incremental
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach chain $chains {
+    lassign $chain index flops head order
     set previous ""
-    foreach inst $order old $flops {
+    foreach inst $order {
         set scan_input [$inst findITerm SI]
         if {$previous eq ""} {
-            if {$inst ne $old} { move_scan_input $scan_input $head }
+            if {$inst ne [lindex $flops 0]} { move_scan_input $scan_input $head }
         } elseif {[lindex $flops [expr {[lsearch -exact $flops $inst] - 1}]] ne $previous} {
             move_scan_input $scan_input [[$previous findITerm QN] getNet]
         }
@@ -202,5 +209,9 @@ foreach clock $chain_clocks index {0 1 2 3 4 5 6 7} {
 }
 close $chain_file
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_chain_ends.rpt
+
+# The moved scan inputs leave their nets' parasitics marked invalid, and the estimate from the global route
+# alone keeps them so: the next repair then stops on EST-0104. An estimate from placement first clears them.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 puts "chain_ends: $moves chain ends moved"
