@@ -88,3 +88,4 @@ routed_thirteenth,RTL 59813a9,full,6 final (signoff run),3.96,0.0,3.77,0,0,10703
 routed_thirteenth,RTL 59813a9,narrow,6 final (signoff run),7.64,0.0,4.03,0,0,10515,same run SIGNOFF PASS; no failed legalization; tree and global-route stages equal in three runs; see runs/routed_thirteenth.rst and runs/narrow_repeat.rst
 routed_fourteenth,RTL 59813a9,full,5_1 global route (stopped),12.1,0.0,0.1,0,,,make signoff of b6c613e with 44 spare groups; global-route estimates; port register skew 40.1 ps; see runs/routed_fourteenth.rst
 routed_fourteenth,RTL 59813a9,narrow,5_1 global route (stopped),12.0,0.0,7.0,0,,,same run with 39 spare groups; port register skew 49.5 ps over the 46.9 ps limit on chain ends; stopped in detailed routing; see runs/routed_fourteenth.rst
+routed_fifteenth,RTL 59813a9,narrow,5_1 global route (stopped),,,,0,,,make signoff of 7832316; chain ends moved (7) then EST-0104 at the next repair; see runs/routed_fifteenth.rst
