@@ -24,7 +24,15 @@ the run at 05:55, before the full outline's stage reached the same point.
 On a copy of the stage's database in a separate session, the step followed by the slew repair stopped the
 same way, whether or not the step removed the buffers that the moves left without a load. An estimate from
 placement and then from the global route, after the moves, cleared the state and the repair ran. Commit
-3575a79 does that, and chooses every end before any scan input moves. The sixteenth run is the next
+3575a79 does that, and chooses every end before any scan input moves. With it, the narrow outline's whole
+global-route stage ran on a copy of this run's tree-stage database (3 threads, beside the sixteenth run)::
+
+    global_route_post: after the chain ends, 9 slew and 0 capacitance violations, setup 0.7 ps, hold -27.2 ps (slow) -33.3 ps (fast)
+    global_route_post: after the slew repair, 0 slew and 0 capacitance violations, setup -0.6 ps, hold -25.5 ps (slow) -33.3 ps (fast)
+    global_route_post: after the timing repair that follows, 0 slew and 0 capacitance violations, setup 12.2 ps, hold 9.9 ps (slow) 7.0 ps (fast)
+
+and ``make clock-report PARASITICS=global_route`` on its result read 38.3 ps for the worst port register at
+SS (``rq_id[3]``, limit 46.9 ps), against 49.5 ps in the fourteenth run. The sixteenth run is the next
 ``make signoff``.
 
 Nothing after the narrow outline's global-route stage ran in this run.
