@@ -12,15 +12,19 @@ The block is closed flat in ASAP7 at 937.5 ps (1066.7 MHz), about 64,000
 cells (planned at 50,000) and 11 macros, and then again in an outline 5%
 narrower from the same synthesized netlist.
 
-![Placement of the narrow outline, thirteenth run](runs/layout_narrow.png)
+![Placement of the narrow outline with its 39 spare groups, sixteenth run](runs/layout_narrow.png)
 
-Both outlines are signed off. The figures below come from the thirteenth
-run (runs/routed_thirteenth.rst) unless a row names another: one `make
-signoff` from a clean clone of commit db7583d beside the locked limits,
-3 h 24 min, which built both outlines from one synthesized netlist through
-the ECO stage and gave SIGNOFF PASS in both, with lock passed and every own
-check passing. Release 1.3 is cut from it. Every figure through an SRAM rests on
-the typical-only SRAM views and is an estimate.
+Both outlines now carry spare cells in their base layers for metal-only
+changes: 44 groups of 16 cells in the full outline and 39 in the narrow one
+(doc/spec_floorplan.rst, Spare cells; doc/integration.rst, Spare cells).
+Release 1.3, without spare cells, is the current signed-off release. The
+figures below are its thirteenth run's (runs/routed_thirteenth.rst) unless a
+row names another: one `make signoff` from a clean clone of commit db7583d,
+SIGNOFF PASS in both outlines with every own check passing. The first `make
+signoff` with the spare cells and the chain-end step of commit 3575a79 (the
+sixteenth run, runs/routed_sixteenth.rst) is what release 1.4 will be cut
+from. Every figure through an SRAM rests on the typical-only SRAM views and
+is an estimate.
 
 ## Targets and results
 
@@ -35,7 +39,8 @@ the typical-only SRAM views and is an estimate.
 | size | about 50,000 cells (the limits plan 100,000; sign-off allows 150,000) | 63,932 cells after synthesis, 56,984 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), thirteenth | over the plan |
 | SLVT share | 35% | 8.76% of all cells after the ECO stage | 8.41% | `make vt-share`, thirteenth | met |
 | die area (locked goal) | 33,100 um2 | 218.592 x 151.2 um = 33,051 um2 | 207.36 x 151.2 um = 31,353 um2 (own goal 31,400) | flow/floorplan.tcl, `signoff run` (goals), thirteenth | met |
-| utilization | 50% (full), about 55.5% (narrow) | 50.3% at placement, 55.8% after the ECO stage | 54.7% at placement, 60.0% after the ECO stage | floorplan check, thirteenth | met |
+| utilization | 50% (full), about 55.5% (narrow) | 50.3% at placement, 55.8% after the ECO stage; with the spare cells 50.9% at placement (50.4% without them) | 54.7% at placement, 60.0% after the ECO stage; with the spare cells 55.2% (54.7% without) | floorplan check, thirteenth; with spare cells, fourteenth | met |
+| spare cells | about 1% of the cells, spread over the standard-cell area, more near the register block, release path and halo control | 44 groups, 704 cells (1.10%), fixed and tied; every row point of the band and the east region within 24.9 um of a group; 14, 14 and 21 groups within 40 um of the register block, release path and window slots | 39 groups, 624 cells (0.98%); 26.7 um; 12, 13 and 19 groups | floorplan check, fourteenth | met |
 | pins | south wide buses in lane order, east control, east pins follow the edge | 605 south pins on M5, 115 east pins on M4 | south unchanged, east pins 11.232 um west in the same order | `make pin-compare`, doc/pin_compare.csv, thirteenth | met |
 | global route overflow | none | 0 | 0 | flow log, thirteenth | met |
 | signal layers | M1 to M7 | routed on M2 to M7 | routed on M2 to M7 | `signoff run` (routing), thirteenth | met |
@@ -49,16 +54,6 @@ the typical-only SRAM views and is an estimate.
 | scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, thirteenth | met |
 | coverage | 90% of lines and branches | 100% (1,211 lines), 100% (524 branches) | same RTL | `signoff run`, thirteenth | met, in CI |
 | mutants | 85% of all, 70% in control | 29 of 30, 18 of 20 | same RTL | `signoff run`, thirteenth | met, 3 survivors explained in doc/testbench.rst |
-
-The full outline repeated the eleventh and twelfth runs figure for figure.
-The narrow outline had left the eleventh run's course in the twelfth, at a
-legalization whose first pass failed; the legalizer's rip-up step after a
-failed search does not repeat from run to run (runs/narrow_repeat.rst).
-Since commit db7583d every legalization of the tree and global-route stages
-reaches 100 by 60 um from its first pass. No legalization failed in the
-thirteenth run, whose narrow outline equalled two trial runs through global
-routing and signed off with setup +7.64 ps and hold +4.03 ps (twelfth:
-+3.92 and +4.44 ps).
 
 ## Open items
 
@@ -86,37 +81,18 @@ signoff/pending is empty: both outlines pass every sign-off check.
 
 ## Release
 
-Version 1.3 is the commit tagged `v1.3`. Its design and flow are those of
-commit db7583d, and its figures are the thirteenth run's `make signoff`
-(runs/routed_thirteenth.rst, runs/signoff.csv); the commits after db7583d
-change only documents, run records, pictures and runs/signoff.csv. Signed
-off: both outlines, SIGNOFF PASS from one clean `make signoff`, with every
-own check passing. The hand-off views were built by `make views
-views-narrow` from the thirteenth run's ECO databases, and `signoff run
---release` on both configurations from the tagged commit gave SIGNOFF PASS
-in both, with lock and record passed (runs/release_1_3.rst). Since release 1.2 only the legalization's reach in
-the tree and global-route stages changed (runs/narrow_repeat.rst): the full
-outline is the same cell for cell, and the narrow outline's placement and
-routing differ from release 1.2's from the tree stage on.
+Version 1.3 is the commit tagged `v1.3` (657a3fd), with the thirteenth
+run's figures; its release run gave SIGNOFF PASS in both outlines
+(runs/release_1_3.rst). Release 1.4 adds the spare cells and waits for the
+sixteenth run's `make signoff`, its views and its release run. Each release
+record keeps its changes since the release before it.
 
-Version 1.2 is commit e759e28, tagged `v1.2`, with the twelfth run's
-figures (runs/routed_twelfth.rst); its release run gave SIGNOFF PASS in both
-outlines (runs/release_1_2.rst).
-
-Since release 1.1 the flow gained a second late slew repair at global route,
-a bound on how early the tree clocks an SRAM, and an ECO stage that walks
-paths from their start, swaps clock drivers for the TT clock slew, repairs
-on the routed database, routes every net again from its kept guides, ends
-with a VT touch-up and routes again any net with a marker against the power
-grid (runs/routed_tenth.rst, runs/routed_eleventh.rst).
-
-Version 1.1 is commit 6b83833, tagged `v1.1`, with the ninth run's figures
-(runs/routed_ninth.rst); it was not signed off, since both outlines missed
-setup and the signal slew limit, and its release run ended in SIGNOFF FAIL
-(runs/release_1_1.rst). Version 1.0 is commit 6cee85b, tagged `v1.0`, with
-the eighth run's figures (runs/routed_eighth.rst); its release run ended in
-SIGNOFF FAIL on slack, clocks and electrical in both outlines
-(runs/release_1_0.rst).
+| tag | commit | run | verdict |
+|---|---|---|---|
+| v1.3 | 657a3fd | thirteenth (runs/routed_thirteenth.rst, runs/release_1_3.rst) | SIGNOFF PASS in both outlines |
+| v1.2 | e759e28 | twelfth (runs/routed_twelfth.rst, runs/release_1_2.rst) | SIGNOFF PASS in both outlines |
+| v1.1 | 6b83833 | ninth (runs/routed_ninth.rst, runs/release_1_1.rst) | SIGNOFF FAIL: setup and signal slew in both outlines |
+| v1.0 | 6cee85b | eighth (runs/routed_eighth.rst, runs/release_1_0.rst) | SIGNOFF FAIL: slack, clocks and electrical in both outlines |
 
 ## RTL freeze
 
