@@ -443,6 +443,7 @@ proc starting_utilization {outline label variable} {
     puts [format "%s utilization %.1f%% in the checked database, %.1f%% at placement (%s)" $label \
         [dict get $outline utilization] [dict get $placed utilization] $::env($variable)]
     dict set outline utilization [dict get $placed utilization]
+    dict set outline utilization_without_spares [dict get $placed utilization_without_spares]
     return $outline
 }
 
