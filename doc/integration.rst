@@ -49,7 +49,8 @@ The eleven SRAMs stand along the north edge (eight data banks in a row
 from the west, the header banks and the chain memory in a column at the
 east end of the row), in the same place in both outlines. Utilization is
 50.3% (full) and 54.7% (narrow) at placement, 55.8% and 60.0% after the ECO
-stage.
+stage (thirteenth run). With the spare cells it is 50.9% and 55.2% at
+placement, 50.4% and 54.7% without them (sixteenth run).
 
 Pins
 ~~~~

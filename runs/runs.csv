@@ -89,3 +89,5 @@ routed_thirteenth,RTL 59813a9,narrow,6 final (signoff run),7.64,0.0,4.03,0,0,105
 routed_fourteenth,RTL 59813a9,full,5_1 global route (stopped),12.1,0.0,0.1,0,,,make signoff of b6c613e with 44 spare groups; global-route estimates; port register skew 40.1 ps; see runs/routed_fourteenth.rst
 routed_fourteenth,RTL 59813a9,narrow,5_1 global route (stopped),12.0,0.0,7.0,0,,,same run with 39 spare groups; port register skew 49.5 ps over the 46.9 ps limit on chain ends; stopped in detailed routing; see runs/routed_fourteenth.rst
 routed_fifteenth,RTL 59813a9,narrow,5_1 global route (stopped),,,,0,,,make signoff of 7832316; chain ends moved (7) then EST-0104 at the next repair; see runs/routed_fifteenth.rst
+routed_sixteenth,RTL 59813a9,full,6 final (signoff run),2.48,0.0,-4.30,0,0,10807.6,make signoff of 3575a79 with 44 spare groups; SIGNOFF FAIL on hold (one scan_in path) and slew (9 pins at SS); see runs/routed_sixteenth.rst
+routed_sixteenth,RTL 59813a9,narrow,6 final (signoff run),2.05,0.0,2.73,0,0,10606.4,same run with 39 spare groups; SIGNOFF FAIL on slew (13 pins at FF); see runs/routed_sixteenth.rst

@@ -20,10 +20,12 @@ changes: 44 groups of 16 cells in the full outline and 39 in the narrow one
 Release 1.3, without spare cells, is the current signed-off release. The
 figures below are its thirteenth run's (runs/routed_thirteenth.rst) unless a
 row names another: one `make signoff` from a clean clone of commit db7583d,
-SIGNOFF PASS in both outlines with every own check passing. The first `make
-signoff` with the spare cells and the chain-end step of commit 3575a79 (the
-sixteenth run, runs/routed_sixteenth.rst) is what release 1.4 will be cut
-from. Every figure through an SRAM rests on the typical-only SRAM views and
+SIGNOFF PASS in both outlines with every own check passing. The first complete `make
+signoff` with the spare cells, of commit 3575a79 (the sixteenth run,
+runs/routed_sixteenth.rst), gave SIGNOFF FAIL in both outlines: signal slew
+up to 8 ps over the 320 ps limit on 9 pins (full) and 13 (narrow), and hold
+-4.3 ps on one scan input path (full). Every other sign-off check passed,
+and signoff/pending lists the misses. Release 1.4 is not cut yet. Every figure through an SRAM rests on the typical-only SRAM views and
 is an estimate.
 
 ## Targets and results
@@ -57,7 +59,10 @@ is an estimate.
 
 ## Open items
 
-signoff/pending is empty: both outlines pass every sign-off check.
+signoff/pending lists the sixteenth run's misses with spare cells: slew in
+both outlines, hold on one path in the full outline, and the narrow
+outline's chain memory clock pin 1.9 ps past the block's own 60 ps target.
+Release 1.3 passes every sign-off check.
 
 - Setup and hold margins are 4 to 8 ps in both outlines, and rest on the
   typical-only SRAM views. A chip-level analysis that reads hold a few ps
