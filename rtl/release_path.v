@@ -50,8 +50,9 @@ module release_path (
     reg ready;
     reg pending;
     reg reading;                        // header and chain read requested
-    reg holding;                        // an earlier window still reads the tile
+    reg holding;                        // waiting for earlier windows or for the tile's close
     reg checking;                       // header and chain data on hs_header and hs_chain
+    reg blocked;                        // an earlier window still reads the tile
     reg finishing;                      // write-back, free or drop at the end of this cycle
     reg write_back;
     reg free;
@@ -90,11 +91,16 @@ module release_path (
     wire closing = wt_close & (wt_close_slot == slot);
     wire decided = checking & ~closing;
 
+    // Only a release that frees its tile waits for the earlier windows on it. One that leaves a reader
+    // takes effect at once, because a held release holds every later one and the port would hang.
+    wire effect = ~blocked | (resident & ~last_reader);
+    wire recheck = holding & (~rel_blocked | closing);
+
     // SEQUENCE
-    // The first header read goes out in the cycle after the handshake, before rel_blocked is known, and is
-    // repeated after the wait if the release was held. rel_blocked never rises again once low, because only
-    // windows accepted before the release raise it. The port is ready again in the finishing cycle, so
-    // the next release can be taken as this one takes effect.
+    // rel_blocked is sampled with the header read. It never rises again once low, because only windows
+    // accepted before the release raise it. A held release reads again when the windows have read the tile
+    // or when a tile closes in its slot. The port is ready again in the finishing cycle, so the next release
+    // can be taken as this one takes effect.
     always @(posedge clk) begin
         if (reset) begin
             ready <= 1'b1;
@@ -102,21 +108,24 @@ module release_path (
             reading <= 1'b0;
             holding <= 1'b0;
             checking <= 1'b0;
+            blocked <= 1'b0;
             finishing <= 1'b0;
             write_back <= 1'b0;
             free <= 1'b0;
             bad <= 1'b0;
         end
         else begin
-            ready <= (ready & ~accept) | decided;
+            ready <= (ready & ~accept) | (decided & effect);
             pending <= accept | (pending & ~finishing);
-            reading <= accept | (reading & ~rel_blocked & ~hr_ready) | (holding & ~rel_blocked) | (checking & closing);
-            holding <= (reading | holding) & rel_blocked;
-            checking <= reading & ~rel_blocked & hr_ready;
-            finishing <= decided;
-            write_back <= decided & resident & ~last_reader;
-            free <= decided & resident & last_reader;
-            bad <= decided & ~resident;
+            reading <= accept | (reading & ~hr_ready) | recheck | (checking & closing);
+            holding <= (holding & ~recheck) | (decided & ~effect);
+            checking <= reading & hr_ready;
+            if (reading & hr_ready)
+                blocked <= rel_blocked;
+            finishing <= decided & effect;
+            write_back <= decided & effect & resident & ~last_reader;
+            free <= decided & effect & resident & last_reader;
+            bad <= decided & effect & ~resident;
         end
     end
 
