@@ -132,7 +132,7 @@ module halo_engine #(
 
     always @(posedge clk) begin
         if (reset) begin
-            ready_q        <= 1'b0;
+            ready_q        <= 1'b1;
             retiring       <= 1'b0;
             port_valid     <= 1'b0;
             port_younger   <= 1'b0;

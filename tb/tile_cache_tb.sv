@@ -2094,6 +2094,8 @@ module tile_cache_tb;
       $display("resets: ready outputs high %0d clk edges after rst_n, %0d with test_mode", functional_edges, bypass_edges);
       if (ready_cycle < 0 || bypass_edges != functional_edges - 2)
         fail($sformatf("test_mode: ready outputs high %0d edges after rst_n, %0d without test_mode", bypass_edges, functional_edges));
+      // test_mode falls only once the functional synchronizer has released the reset too
+      step(3);
       test_mode_set = 0;
       set_traffic(0, 0, 0, 100);
       after_main_reset("main reset in test mode");
