@@ -30,7 +30,6 @@
     "rtl/sram_256x32.v",
     "rtl/staging_queue.v",
     "rtl/sync_2ff.v",
-    "rtl/tile_cover.v",
     "rtl/tile_slot_index.v",
     "rtl/tile_slot_table.v",
     "rtl/window_axis.v",
