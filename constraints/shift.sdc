@@ -45,13 +45,19 @@ set_output_delay {*}$bus_chain_clock -min 0 [get_ports {scan_out[7]}]
 # FUNCTIONAL PORTS
 # These reach only D pins, which scan_en deselects, but they keep their functional budgets so that every
 # endpoint stays constrained.
-set stream_inputs [get_ports {wr_valid wr_data[*] wr_layer[*] wr_tile_x[*] wr_tile_y[*] wr_readers[*] hd_ready
-    rq_valid rq_layer[*] rq_x[*] rq_y[*] rq_width[*] rq_height[*] rq_id[*] rl_valid rl_layer[*] rl_tile_x[*] rl_tile_y[*]}]
-set stream_outputs [get_ports {wr_ready hd_valid hd_data[*] hd_last hd_id[*] rq_ready rl_ready}]
-set_input_delay {*}$chain_clock -max 420 $stream_inputs
+set stream_inputs [get_ports {wr_valid wr_data[*] wr_layer[*] wr_tile_x[*] wr_tile_y[*] wr_readers[*] hd_ready}]
+set stream_outputs [get_ports {wr_ready hd_valid hd_data[*] hd_last hd_id[*]}]
+set_input_delay {*}$chain_clock -max 375 $stream_inputs
 set_input_delay {*}$chain_clock -min 0 $stream_inputs
-set_output_delay {*}$chain_clock -max 420 $stream_outputs
+set_output_delay {*}$chain_clock -max 375 $stream_outputs
 set_output_delay {*}$chain_clock -min 0 $stream_outputs
+set request_inputs [get_ports {rq_valid rq_layer[*] rq_x[*] rq_y[*] rq_width[*] rq_height[*] rq_id[*]
+    rl_valid rl_layer[*] rl_tile_x[*] rl_tile_y[*]}]
+set request_outputs [get_ports {rq_ready rl_ready}]
+set_input_delay {*}$chain_clock -max 420 $request_inputs
+set_input_delay {*}$chain_clock -min 0 $request_inputs
+set_output_delay {*}$chain_clock -max 420 $request_outputs
+set_output_delay {*}$chain_clock -min 0 $request_outputs
 set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
     ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
