@@ -92,9 +92,10 @@ set_false_path -hold -from [get_clocks hclk] -to $bus_reset_flops
 # REGISTER BRIDGE BETWEEN CLK AND HCLK
 # The ahb_slave half runs on hclk and the bridge_target half on clk. Toggles cross into the first stages of
 # two-flop synchronizers, and the address, write data and read data that go with them are held stable while
-# the toggles differ. A held register is read at least two cycles of its reader's clock after its toggle
-# reaches the synchronizer, so each crossing is bounded to one clk period of wire and logic, without clock
-# latency. No crossing has a hold check.
+# the toggles differ, and through a reset of either half until the other half's ready flag reads low. Each
+# half's ready flag crosses into a synchronizer of its own. A held register is read at least two cycles of
+# its reader's clock after its toggle reaches the synchronizer, so each crossing is bounded to one clk period
+# of wire and logic, without clock latency. No crossing has a hold check.
 set hclk_half u_ahb_bridge.u_ahb_slave
 set clk_half u_ahb_bridge.u_bridge_target
 set into_clk [get_pins $clk_half.*.stage1*/D]

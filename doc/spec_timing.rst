@@ -82,6 +82,15 @@ clock latency, and has no hold check. A held register is read at least two cycle
 the toggle that goes with it reaches its synchronizer, so one ``clk`` period of skew between the bits is
 safe.
 
+A held register never changes while the other half can load it, also when only one half is reset. Each
+half sends a ready flag to the other through a synchronizer that the other half's own reset does not clear
+(``slave_ready`` into clk, ``target_ready`` into hclk). On a reset of either half, the hclk half keeps the
+request toggle, address, write flag and write data until it sees the clk half's flag low, and clears them
+then. It stays in its reset until that clear. The clk half keeps the acknowledge toggle and the response
+until it sees the hclk half's flag low, clears them then, and takes no request while that flag is low. A
+one-sided reset always brings the other half into reset, so both clears happen, and at the minimum reset
+lengths they are done before the first access after the reset is taken.
+
 Estimates and margins
 ---------------------
 

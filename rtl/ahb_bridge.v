@@ -36,6 +36,7 @@ module ahb_bridge (
     wire [9:0]  request_address;
     wire        request_write;
     wire [31:0] request_wdata;
+    wire        slave_ready;
     wire        acknowledge_toggle;
     wire        target_ready;
     wire [31:0] response_rdata;
@@ -62,6 +63,7 @@ module ahb_bridge (
         .request_address    (request_address),
         .request_write      (request_write),
         .request_wdata      (request_wdata),
+        .slave_ready        (slave_ready),
         .acknowledge_toggle (acknowledge_toggle),
         .target_ready       (target_ready),
         .response_rdata     (response_rdata),
@@ -78,6 +80,7 @@ module ahb_bridge (
         .request_address    (request_address),
         .request_write      (request_write),
         .request_wdata      (request_wdata),
+        .slave_ready        (slave_ready),
         .acknowledge_toggle (acknowledge_toggle),
         .target_ready       (target_ready),
         .response_rdata     (response_rdata),

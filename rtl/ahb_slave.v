@@ -22,6 +22,7 @@ module ahb_slave (
     output reg [9:0]  request_address,
     output reg        request_write,
     output reg [31:0] request_wdata,
+    output reg        slave_ready,
     input             acknowledge_toggle,
     input             target_ready,
     input      [31:0] response_rdata,
@@ -33,6 +34,8 @@ module ahb_slave (
     wire main_in_reset = ~main_reset_hclk_n;
     wire main_busy;
     wire bridge_reset;
+    wire in_reset;
+    wire fields_clear;
 
     // The main reset is asserted asynchronously while this half keeps answering the bus.
     // Resample it so that the response flops only ever see it change on an hclk edge.
@@ -46,27 +49,46 @@ module ahb_slave (
     assign bridge_reset = fabric_reset | main_busy;
 
     // SYNCHRONIZERS FROM CLK
+    // The ready flag's synchronizer is not cleared by the bus reset, since it tells this half when the clk
+    // half has stopped loading the request fields.
     wire acknowledge_seen;
     wire link_up;
 
     sync_2ff u_acknowledge_sync (
         .clk   (hclk),
-        .reset (bridge_reset),
+        .reset (in_reset),
         .d     (acknowledge_toggle),
         .q     (acknowledge_seen)
     );
 
     sync_2ff u_ready_sync (
         .clk   (hclk),
-        .reset (bridge_reset),
+        .reset (main_busy),
         .d     (target_ready),
         .q     (link_up)
     );
 
+    // HELD FIELDS ACROSS A RESET
+    // The request toggle and fields keep their values through a reset until the clk half reports that it is
+    // not ready, and are cleared only then. The reset is extended until that clear.
+    reg clear_wait;
+
+    always @(posedge hclk)
+        clear_wait <= (bridge_reset | clear_wait) & link_up;
+
+    assign in_reset = bridge_reset | clear_wait;
+    assign fields_clear = in_reset & ~link_up;
+
+    always @(posedge hclk)
+        slave_ready <= ~in_reset;
+
     // ADDRESS PHASE DECODE
+    // While the fields are held, an access is refused rather than lose its address. That happens only after a
+    // bus reset shorter than its minimum.
     wire transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
     wire word_access = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00);
-    wire register_access = transfer & word_access & ~main_busy;
+    wire fields_held = in_reset & link_up;
+    wire register_access = transfer & word_access & ~main_busy & ~fields_held;
     wire rejected_access = transfer & ~register_access;
 
     // RESPONSE STATE
@@ -103,31 +125,34 @@ module ahb_slave (
     // REQUEST
     // A request waits until the clk half reports that it is out of reset with equal toggles.
     // The first access after a reset is therefore held with HREADYOUT low, not answered with ERROR.
-    wire address_load = hreadyout_q & register_access;
-    wire issue = waiting & link_up & ~issued & ~answered;
+    wire address_load = hreadyout_q & register_access & ~fabric_reset;
+    wire issue = waiting & link_up & ~issued & ~answered & ~in_reset;
     wire acknowledged = issued & (acknowledge_seen == request_toggle);
 
     always @(posedge hclk) begin
-        if (bridge_reset) begin
-            request_toggle <= 1'b0;
+        if (in_reset) begin
             issued <= 1'b0;
             answered <= 1'b0;
         end else begin
-            if (issue) begin
-                request_toggle <= ~request_toggle;
-            end
             issued <= issue | (issued & ~acknowledged);
             answered <= acknowledged;
         end
     end
 
     always @(posedge hclk) begin
-        if (bridge_reset) begin
-            request_address <= 10'd0;
-            request_write <= 1'b0;
-        end else if (address_load) begin
+        if (fields_clear)
+            request_toggle <= 1'b0;
+        else if (issue)
+            request_toggle <= ~request_toggle;
+    end
+
+    always @(posedge hclk) begin
+        if (address_load) begin
             request_address <= ahb_haddr[11:2];
             request_write <= ahb_hwrite;
+        end else if (fields_clear) begin
+            request_address <= 10'd0;
+            request_write <= 1'b0;
         end
     end
 
@@ -136,13 +161,13 @@ module ahb_slave (
 
     clock_gate u_wdata_gate (
         .clk     (hclk),
-        .enable  (bridge_reset | issue),
+        .enable  (fields_clear | issue),
         .test_en (scan_en),
         .gclk    (wdata_clock)
     );
 
     always @(posedge wdata_clock) begin
-        if (bridge_reset) begin
+        if (fields_clear) begin
             request_wdata <= 32'd0;
         end else begin
             request_wdata <= ahb_hwdata;
@@ -154,13 +179,13 @@ module ahb_slave (
 
     clock_gate u_response_gate (
         .clk     (hclk),
-        .enable  (bridge_reset | acknowledged),
+        .enable  (in_reset | acknowledged),
         .test_en (scan_en),
         .gclk    (response_clock)
     );
 
     always @(posedge response_clock) begin
-        if (bridge_reset) begin
+        if (in_reset) begin
             hrdata_q <= 32'd0;
             answer_error <= 1'b0;
         end else begin

@@ -6,6 +6,7 @@ module bridge_target (
     input             scan_en,
 
     // HANDSHAKE WITH THE HCLK HALF
+    input             slave_ready,
     input             request_toggle,
     input      [9:0]  request_address,
     input             request_write,
@@ -41,7 +42,20 @@ module bridge_target (
 
     assign target_reset = main_reset | fabric_busy;
 
+    // HCLK HALF STATE
+    // The acknowledge toggle and the response keep their values through a reset until the hclk half reports
+    // that it is in reset, and are cleared only then. This synchronizer is not cleared by the main reset.
+    wire slave_up;
+
+    sync_2ff u_slave_sync (
+        .clk   (clk),
+        .reset (fabric_busy),
+        .d     (slave_ready),
+        .q     (slave_up)
+    );
+
     // REQUEST DETECT
+    // A toggle change is taken only while the hclk half is up, so the toggle's clear after a reset is not a request.
     wire request_seen;
     reg  taken_toggle;
 
@@ -52,7 +66,7 @@ module bridge_target (
         .q     (request_seen)
     );
 
-    wire start = request_seen ^ taken_toggle;
+    wire start = (request_seen ^ taken_toggle) & slave_up;
 
     always @(posedge clk) begin
         if (target_reset) begin
@@ -88,31 +102,28 @@ module bridge_target (
 
     // ACKNOWLEDGE
     always @(posedge clk) begin
-        if (target_reset) begin
+        if (~slave_up)
             acknowledge_toggle <= 1'b0;
-            target_ready <= 1'b0;
-        end else begin
-            if (reg_req) begin
-                acknowledge_toggle <= taken_toggle;
-            end
-            target_ready <= 1'b1;
-        end
+        else if (reg_req)
+            acknowledge_toggle <= taken_toggle;
     end
+
+    always @(posedge clk)
+        target_ready <= ~target_reset & slave_up;
 
     // RESPONSE
     wire response_clock;
 
     clock_gate u_response_gate (
         .clk     (clk),
-        .enable  (target_reset | reg_req),
+        .enable  (~slave_up | reg_req),
         .test_en (scan_en),
         .gclk    (response_clock)
     );
 
-    // The error flag resets to 1. An acknowledge still in flight to hclk when a reset
-    // clears this half then ends its transfer with ERROR instead of with cleared data.
+    // The error flag clears to 1, so that a response cleared under a transfer can only end it with ERROR.
     always @(posedge response_clock) begin
-        if (target_reset) begin
+        if (~slave_up) begin
             response_rdata <= 32'd0;
             response_error <= 1'b1;
         end else begin

@@ -85,18 +85,18 @@ reason = "a single-word register slave: bursts are taken as single transfers, pr
 # clk and hclk are asynchronous; the register bridge is the only crossing (specification, Clocks, resets and test).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_bridge.u_ahb_slave.request_toggle", "u_ahb_bridge.u_bridge_target.acknowledge_toggle", "u_ahb_bridge.u_bridge_target.target_ready"]
-reason = "the bridge's request and acknowledge toggles and the clk half's ready flag, each into a two-flop synchronizer"
+from = ["u_ahb_bridge.u_ahb_slave.request_toggle", "u_ahb_bridge.u_bridge_target.acknowledge_toggle", "u_ahb_bridge.u_bridge_target.target_ready", "u_ahb_bridge.u_ahb_slave.slave_ready"]
+reason = "the bridge's request and acknowledge toggles and each half's ready flag, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.u_ahb_slave.request_write", "u_ahb_bridge.u_ahb_slave.request_wdata", "u_ahb_bridge.u_ahb_slave.request_address"]
-reason = "request fields held in hclk from the request toggle until its acknowledge, and loaded in clk on the synchronized toggle's change"
+reason = "request fields held in hclk from the request toggle until its acknowledge, and loaded in clk on the synchronized toggle's change; after a reset of either half they are held until the clk half's ready flag is seen low, and cleared only then"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.u_bridge_target.response_rdata", "u_ahb_bridge.u_bridge_target.response_error"]
-reason = "response fields held in clk from the acknowledge toggle until the next request, and loaded in hclk on the synchronized acknowledge's change"
+reason = "response fields held in clk from the acknowledge toggle until the next request, and loaded in hclk on the synchronized acknowledge's change; after a reset of either half they are held until the hclk half's ready flag is seen low, and cleared only then"
 
 [[crossing]]
 scheme = "reset"
