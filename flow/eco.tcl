@@ -344,7 +344,7 @@ if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) eq "0"} 
 # outline, setup once extracted came within 6 ps of the repair's own estimate (runs/routed_eleventh.rst).
 set eco_slew_margin 10
 set eco_setup_margin 5.0
-set eco_hold_margin 5.0
+set eco_hold_margin 8.0
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 estimate_parasitics -placement

@@ -183,16 +183,76 @@ dict for {name inst} $gate_ends {
 }
 report_timing_state "after [dict size $gate_ends] failing clock gates, $gates_swapped to SLVT or LVT"
 
+# DRIVERS OF NETS OVER THE SLEW LIMIT
+# In the sixteenth run the ECO stage's own extraction already read 10 (full) and 13 (narrow) pins up to 8 ps
+# over the 320 ps limit, which sign-off then failed (runs/routed_sixteenth.rst). The driver of such a net takes
+# its faster view (RVT to LVT, LVT to SLVT), which has the same metal and a stronger output. The swaps of a
+# round are taken back whole if the worst hold slack at SS or FF falls below zero and below what it was.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![string match {*VIOLATED*} $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+            error "eco_vt: unread slew report line '$line'"
+        }
+        lappend pins $name
+    }
+    return $pins
+}
+
+set sped_for_slew [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+    set drivers [dict create]
+    foreach name [slew_violators] {
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} { error "eco_vt: no pin $name" }
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [$driver instance]
+            set db_inst [sta::sta_to_db_inst $inst]
+            set master [[$db_inst getMaster] getName]
+            if {[string match {ICG*} $master] || [clock_driver $db_inst] || [$db_inst isDoNotTouch]} continue
+            if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} {
+                dict set drivers [get_full_name $inst] [list $inst $master $twin]
+            }
+        }
+    }
+    if {![dict size $drivers]} break
+
+    set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    dict for {name entry} $drivers {
+        lassign $entry inst master twin
+        replace_cell $inst $twin
+    }
+    set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    if {$hold_after < 0 && $hold_after < $hold_before - 0.05} {
+        dict for {name entry} $drivers {
+            lassign $entry inst master twin
+            replace_cell $inst $master
+        }
+        puts [format "eco_vt: slew round %d taken back, hold %.1f ps after its %d swaps" $round $hold_after [dict size $drivers]]
+        break
+    }
+    dict for {name entry} $drivers { dict set sped_for_slew $name 1 }
+    puts [format "eco_vt: slew round %d, %d drivers to a faster view, %d slew violations left" $round \
+        [dict size $drivers] [sta::max_slew_violation_count]]
+}
+puts "eco_vt: [dict size $sped_for_slew] drivers sped up for slew"
+
 # VT SWAP ON HOLD PATHS
-# The same swap the other way: cells on failing hold paths with setup room take their RVT view, which is
-# slower, again without a move or a new wire.
+# The same swap the other way: cells on hold paths with setup room take their RVT view, which is slower,
+# again without a move or a new wire. Paths under hold_target count, since sign-off read a scan input path
+# 4.8 ps worse than this extraction in the sixteenth run. A driver sped up for slew keeps its view.
 set setup_margin 30.0
+set hold_target 5.0
 set slowed_total 0
 for {set round 1} {$round <= 4} {incr round} {
     set on_paths [dict create]
     foreach corner {fast slow} {
         foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
-            -endpoint_path_count 1 -slack_max 0] {
+            -endpoint_path_count 1 -slack_max $hold_target] {
             set start [get_property $path_end startpoint]
             set launch [expr {[$start is_top_level_port] ? "" : [get_full_name [$start instance]]}]
             set on_data [expr {$launch eq ""}]
@@ -214,7 +274,7 @@ for {set round 1} {$round <= 4} {incr round} {
         set db_inst [sta::sta_to_db_inst $inst]
         set master [[$db_inst getMaster] getName]
         if {![regsub {_ASAP7_75t_(SL|L)$} $master {_ASAP7_75t_R} twin]} continue
-        if {[string match {ICG*} $master] || [clock_driver $db_inst]} continue
+        if {[string match {ICG*} $master] || [clock_driver $db_inst] || [dict exists $sped_for_slew $name]} continue
         set setup 1e9
         set iterator [$inst pin_iterator]
         while {[$iterator has_next]} {
