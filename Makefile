@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff
 # --record for a run whose figures are to be kept in runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: model bench runs ci-test ci-signoff ci-early signoff signoff-checks
+.PHONY: model bench runs ci-test ci-sources ci-signoff ci-early signoff signoff-checks
 
 # PROTOCOL MODELS
 model:
@@ -29,7 +29,9 @@ ci-early: placed placed-narrow
 	signoff run signoff/tile_cache_narrow.toml --early build/flow_narrow/tile_cache_narrow_placed.odb \
 		--out $(SIGNOFF_OUT)/early_narrow
 
-ci-test: ci-signoff ci-flow ci-early
+ci-sources: check-sources check-sources-fails check-shift-budgets check-shift-budgets-fails
+
+ci-test: ci-sources ci-signoff ci-flow ci-early
 
 # SIGN-OFF
 # Both outlines from a clean checkout to GDS and through the ECO stage, then the sign-off command on each and

@@ -267,3 +267,26 @@ Limits
   where gates would not.
 - The ready outputs are checked at the end of the run, not in the first
   cycle after the synchronizer.
+
+Source list and shift budgets
+-----------------------------
+
+Two static checks run in CI before the flow (``make ci-sources``).
+
+- ``make check-sources`` (scripts/check_sources.sh) fails a file of rtl/
+  that design.json does not list, a listed file that is missing, and a
+  module of the list that Yosys's ``hierarchy -top tile_cache`` does not
+  keep under the top, so no unused module is delivered. The platform's
+  cells and SRAM models stay outside and are left as empty boxes.
+- ``make check-shift-budgets`` (scripts/check_shift_budgets.py) reads the
+  input and output delays of both constraint files and fails every
+  functional port whose bound in shift differs from the one in func. The
+  chains, the test pins and the resets are left out, since shift sets them
+  apart. An unread delay line or port list fails the check.
+
+``make check-sources-fails`` runs the source check on two copies of the RTL
+in build/sources: one lists tests/cases/sources_bad/unused_module.v, which
+nothing instantiates, the other has that file in rtl/ without listing it.
+Each must fail for its reason. ``make check-shift-budgets-fails`` applies
+tests/cases/shift_bad/old_budgets.sed, which gives the write and halo ports
+420 ps in shift, and the check must name ``wr_valid``.

@@ -52,3 +52,43 @@ scan-shift-deep-clock:
 	PLACED_DB=$(SCAN_DB) OUT_DIR=$(SCAN_BUILD)/deep_clock openroad -exit -no_init -threads 1 \
 		$(checks_root)/tests/cases/scan_deep_clock/make_deep_clock.tcl
 	$(checks_root)/scripts/scan_shift.sh $(SCAN_BUILD)/deep_clock/deep_clock.odb $(SCAN_BUILD)/deep_clock/run
+
+# SOURCE LIST AND SHIFT BUDGETS
+SOURCES_BUILD ?= $(checks_root)/build/sources
+sources_cases := $(checks_root)/tests/cases/sources_bad
+shift_cases := $(checks_root)/tests/cases/shift_bad
+
+.PHONY: check-sources check-sources-fails check-shift-budgets check-shift-budgets-fails
+
+check-sources:
+	$(checks_root)/scripts/check_sources.sh $(checks_root) $(SOURCES_BUILD)/rtl
+
+# One copy lists a module that nothing instantiates, the other leaves a file of rtl/ out of the list.
+check-sources-fails:
+	rm -rf $(SOURCES_BUILD)/bad && mkdir -p $(SOURCES_BUILD)/bad/unused $(SOURCES_BUILD)/bad/unlisted
+	for case in unused unlisted; do \
+		cp -r $(checks_root)/rtl $(checks_root)/design.json $(SOURCES_BUILD)/bad/$$case/ && \
+		cp $(sources_cases)/unused_module.v $(SOURCES_BUILD)/bad/$$case/rtl/ || exit 1; \
+	done
+	python3 -c 'import json, sys; path = sys.argv[1]; d = json.load(open(path)); d["files"].append("rtl/unused_module.v"); json.dump(d, open(path, "w"), indent=2)' \
+		$(SOURCES_BUILD)/bad/unused/design.json
+	if $(checks_root)/scripts/check_sources.sh $(SOURCES_BUILD)/bad/unused $(SOURCES_BUILD)/bad/unused/out > $(SOURCES_BUILD)/bad/unused.log 2>&1; then \
+		echo "check-sources passed a module that nothing instantiates"; exit 1; \
+	fi
+	grep -F 'SOURCES FAIL: module unused_module is not instantiated under tile_cache' $(SOURCES_BUILD)/bad/unused.log
+	if $(checks_root)/scripts/check_sources.sh $(SOURCES_BUILD)/bad/unlisted $(SOURCES_BUILD)/bad/unlisted/out > $(SOURCES_BUILD)/bad/unlisted.log 2>&1; then \
+		echo "check-sources passed a file left out of design.json"; exit 1; \
+	fi
+	grep -F 'SOURCES FAIL: rtl/unused_module.v is not in design.json' $(SOURCES_BUILD)/bad/unlisted.log
+
+check-shift-budgets:
+	python3 $(checks_root)/scripts/check_shift_budgets.py $(checks_root)/constraints/func.sdc $(checks_root)/constraints/shift.sdc
+
+# The copy gives the write and halo ports 420 ps in shift, as the request ports have.
+check-shift-budgets-fails:
+	mkdir -p $(SOURCES_BUILD)
+	sed -f $(shift_cases)/old_budgets.sed $(checks_root)/constraints/shift.sdc > $(SOURCES_BUILD)/shift_bad.sdc
+	! cmp -s $(checks_root)/constraints/shift.sdc $(SOURCES_BUILD)/shift_bad.sdc
+	if python3 $(checks_root)/scripts/check_shift_budgets.py $(checks_root)/constraints/func.sdc $(SOURCES_BUILD)/shift_bad.sdc \
+		> $(SOURCES_BUILD)/shift_bad.log 2>&1; then echo "check-shift-budgets passed 420 ps on wr_valid"; exit 1; fi
+	grep -F 'SHIFT BUDGETS FAIL: wr_valid input -max is 420 ps in shift, 375 ps in func' $(SOURCES_BUILD)/shift_bad.log
