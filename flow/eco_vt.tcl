@@ -214,9 +214,9 @@ for {set round 1} {$round <= 2} {incr round} {
             set db_inst [sta::sta_to_db_inst $inst]
             set master [[$db_inst getMaster] getName]
             if {[string match {ICG*} $master] || [clock_driver $db_inst] || [$db_inst isDoNotTouch]} continue
-            if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} {
-                dict set drivers [get_full_name $inst] [list $inst $master $twin]
-            }
+            if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] && ![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} continue
+            if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+            dict set drivers [get_full_name $inst] [list $inst $master $twin]
         }
     }
     if {![dict size $drivers]} break
@@ -224,8 +224,9 @@ for {set round 1} {$round <= 2} {incr round} {
     set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
     dict for {name entry} $drivers {
         lassign $entry inst master twin
-        replace_cell $inst $twin
+        if {![replace_cell $inst $twin]} { dict unset drivers $name }
     }
+    if {![dict size $drivers]} break
     set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
     if {$hold_after < 0 && $hold_after < $hold_before - 0.05} {
         dict for {name entry} $drivers {
