@@ -1140,7 +1140,10 @@ module tile_cache_tb;
     // Layer 0 (8 x 6 tiles) is written first. Then windows on layer 0 stream out while layer 1
     // (8 x 16 tiles) streams in, which gives the steady window. Layer 1 is read last, with
     // random hd_ready. Tile kinds are chosen so that both layers fit in the segments with no
-    // release, so the writer never waits for a segment in the steady window.
+    // release, so the writer never waits for a segment in the steady window. +workload_dense reads
+    // 8x8 windows inside layer 0 and starts layer 1 with as many tiles with no zero byte as the free
+    // segments hold, at most 32 so that the rest of the layer fits once layer 0 is freed. The steady
+    // window then lasts only while those tiles are written.
     task automatic test_workload();
       plan_t  layer0_plans [$];
       plan_t  layer1_plans [$];
@@ -1155,6 +1158,11 @@ module tile_cache_tb;
       longint wr_at_start;
       longint hd_at_start;
       bit     starved;
+      bit     dense;
+      int     dense_tiles;
+      int     steady;
+      dense = $test$plusargs("workload_dense");
+      steady = 2000;
       start_default(60000);
       configure_layer(0, 32, 24, 3);
       configure_layer(1, 32, 64, 3);
@@ -1163,7 +1171,7 @@ module tile_cache_tb;
       planned_beats = 0;
       while (planned_beats < 2700) begin
         plan_t candidate;
-        candidate = random_plan(0, 3);
+        candidate = dense ? plan(0, pick(0, 24), pick(0, 16), 8, 8) : random_plan(0, 3);
         if (plan_fits(candidate, readers0)) begin
           layer0_plans.push_back(candidate);
           planned_beats += candidate.width * candidate.height;
@@ -1195,14 +1203,21 @@ module tile_cache_tb;
       step(24);
       budget = 256 - model.used_segments();
       tiles_left = 128;
+      dense_tiles = budget / 5 < 32 ? budget / 5 : 32;
+      if (dense)
+        steady = 16 * (dense_tiles - 1);
       for (int ty = 0; ty < 16; ty++)
         for (int tx = 0; tx < 8; tx++) begin
           tile_data_t data;
           int key;
           key = tile_key(1, tx, ty);
-          make_tile(budget - 5 > tiles_left ? KIND_MIXED : KIND_SPARSE, data);
-          if (tile_segments(data) > budget - tiles_left + 1)
-            make_tile(KIND_SPARSE, data);
+          if (dense)
+            make_tile(128 - tiles_left < dense_tiles ? KIND_DENSE : KIND_SPARSE, data);
+          else begin
+            make_tile(budget - 5 > tiles_left ? KIND_MIXED : KIND_SPARSE, data);
+            if (tile_segments(data) > budget - tiles_left + 1)
+              make_tile(KIND_SPARSE, data);
+          end
           budget -= tile_segments(data);
           tiles_left--;
           push_tile_data(1, tx, ty, readers1.exists(key) ? readers1[key] : 0, data);
@@ -1215,7 +1230,7 @@ module tile_cache_tb;
       wr_at_start = wr_beats;
       hd_at_start = hd_beats;
       starved = 0;
-      for (int i = 0; i < 2000; i++) begin
+      for (int i = 0; i < steady; i++) begin
         step();
         if (write_queue.size() == 0 || (request_queue.size() == 0 && model.windows.size() == 0))
           starved = 1;
@@ -1227,6 +1242,8 @@ module tile_cache_tb;
       $display("FIGURE out_rate_pct %0.2f", 100.0 * (hd_beats - hd_at_start) / (steady_end - steady_start));
       $display("FIGURE steady_start_ns %0.1f", $realtime - (steady_end - steady_start) * period_ns);
       $display("FIGURE steady_end_ns %0.1f", $realtime);
+      if (dense)
+        $display("workload: %0d tiles with no zero byte, steady window of %0d cycles", dense_tiles, steady);
       wait_drained("layer 0 windows");
 
       // LAYER 1 WINDOWS
@@ -1246,6 +1263,7 @@ module tile_cache_tb;
     // SPAN_WARMUP cycles after the first beat. The one-tile shape is the comparison. Every beat
     // is checked against the model as in every run. +span_small adds windows of two to eight
     // beats across tile edges, whose readers last for a steady window of 1,000 cycles only.
+    // +span_hold_releases holds every release of a phase until its windows have returned.
     localparam int SPAN_WARMUP = 300;
 
     task automatic span_phase(string name, int width, int height, int offset_low, int offset_high,
@@ -1262,7 +1280,9 @@ module tile_cache_tb;
       longint rq_at_start;
       longint port_waits;
       longint in_flight;
+      bit     hold;
       tile_data_t data;
+      hold = $test$plusargs("span_hold_releases");
 
       // WINDOW PLANS
       // Passes in raster order over the window positions, as a layer that sweeps the map, until
@@ -1306,7 +1326,7 @@ module tile_cache_tb;
 
       // STEADY WINDOW
       foreach (plans[i])
-        push_plan(plans[i]);
+        push_plan(plans[i], !hold);
       beats_before = hd_beats;
       while (hd_beats == beats_before)
         step();
@@ -1330,6 +1350,16 @@ module tile_cache_tb;
                name, width, height, plans.size(), tile_reads, planned_beats, steady_start, cycle,
                hd_beats - hd_at_start, windows_accepted - rq_at_start, 100.0 * port_waits / steady,
                1.0 * in_flight / steady);
+      if (hold) begin
+        wait_drained({"spanning windows before their releases ", name});
+        foreach (plans[i]) begin
+          int txs [$];
+          int tys [$];
+          covered_tiles(plans[i].x, plans[i].y, width, height, 64, 32, txs, tys);
+          foreach (txs[j])
+            push_release(0, txs[j], tys[j]);
+        end
+      end
       wait_idle({"spanning windows ", name});
       if (model.free_segments() != 256)
         fail({"spanning left tiles resident after ", name});
@@ -1352,6 +1382,11 @@ module tile_cache_tb;
         span_phase("corner2x2", 2, 2, 3, 3, 15, 7, 9000, 1000); // 2x2 pixels on a tile corner: 2x2 tiles
         span_phase("edge1x2", 1, 2, 3, 3, 16, 7, 9000, 1000);   // 1x2 pixels across a row edge: 2 tiles
         span_phase("column1x8", 1, 8, 1, 3, 16, 6, 9000, 1000); // 1x8 pixels: 3 tiles in a column
+        span_phase("edge2x1", 2, 1, 3, 3, 15, 8, 9000, 1000);   // 2x1 pixels across a column edge: 2 tiles
+        span_phase("corner2x4", 2, 4, 3, 3, 15, 7, 9000, 1000); // 2x4 pixels on a tile corner: 2x2 tiles
+        span_phase("corner3x2", 3, 2, 3, 3, 15, 7, 9000, 1000); // 3x2 pixels on a tile corner: 2x2 tiles
+        span_phase("corner4x2", 4, 2, 3, 3, 15, 7, 9000, 1000); // 4x2 pixels on a tile corner: 2x2 tiles
+        span_phase("row8x1", 8, 1, 1, 3, 14, 8, 9000, 1000);    // 8x1 pixels: 3 tiles in a row
       end
     endtask
 
