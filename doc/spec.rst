@@ -228,9 +228,71 @@ Windows that span several tiles still return one beat a cycle at
 of 4x4 pixels over 2x2 tiles and of 6x6 and 8x8 pixels over 3x3 tiles
 return 100.00 beats per 100 cycles over 4,000 cycles, as at ``WINDOWS`` = 8
 (``test=spanning``, ``make -f tb/Makefile run RUN="+test=spanning"``).
-Windows of two to eight beats across tile edges return 33 to 71 beats per
-100 cycles at both settings, so the window slots do not set that limit
-(``+test=spanning +span_small``).
+Smaller windows across tile edges return fewer beats per cycle. The table
+gives halo beats per 100 cycles over a steady window of 1,000 cycles, with
+the request port full and ``hd_ready`` high, on resident tiles. Without
+releases, each phase holds its releases until its windows have returned
+(``+test=spanning +span_small +span_hold_releases``, the default seed and
+seeds 1 and 2). With releases, each window's tiles are released as its last
+beat returns (``+test=spanning +span_small``, the default seed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pixels (width x height)
+     - tiles
+     - no release, ``WINDOWS`` = 4
+     - no release, ``WINDOWS`` = 16
+     - releases, ``WINDOWS`` = 4
+     - releases, ``WINDOWS`` = 16
+   * - 2x1
+     - 2
+     - 65.5 to 66.2
+     - 92.0 to 94.0
+     - 41.8
+     - 51.1
+   * - 1x2
+     - 2
+     - 65.9 to 66.3
+     - 66.2 to 66.7
+     - 33.4
+     - 33.4
+   * - 2x2
+     - 4
+     - 66.1 to 66.3
+     - 65.9 to 66.3
+     - 42.3
+     - 40.4
+   * - 2x4
+     - 4
+     - 79.8 to 80.0
+     - 79.8 to 80.1
+     - 67.3
+     - 66.7
+   * - 1x8
+     - 3
+     - 76.9 to 77.5
+     - 76.3 to 77.2
+     - 70.7
+     - 68.7
+   * - 3x2
+     - 4
+     - 99.8 to 100.0
+     - 98.0 to 100.0
+     - 66.9
+     - 70.4
+   * - 4x2
+     - 4
+     - 100.0
+     - 100.0
+     - 91.6
+     - 88.6
+   * - 8x1
+     - 3
+     - 100.0
+     - 100.0
+     - 99.9
+     - 100.0
 
 First-beat latency
 ~~~~~~~~~~~~~~~~~~
