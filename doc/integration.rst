@@ -490,8 +490,8 @@ Estimates
 Open items
 ----------
 
-``signoff/pending`` is empty: nothing fails in either outline. What stays
-open is listed in README.md (Open items) with its run.
+``signoff/pending`` lists the misses of the latest sign-off run, which the
+README (Open items) names with its run together with what else stays open.
 
 .. list-table::
    :header-rows: 1

@@ -70,8 +70,10 @@ Resets
 
 ``rst_n`` is asserted asynchronously and removed through the two-flop reset synchronizers of both domains.
 In ``func`` its input delay is 0 against ``clk``, and its path to the synchronizer flops is bounded to
-937.5 ps with no hold check. ``ahb_hresetn`` is an AHB-Lite input with the 1.25 ns budget. Its path into
-the ``clk`` synchronizer is bounded to 1.25 ns plus 937.5 ps.
+937.5 ps with no hold check. ``ahb_hresetn`` is an AHB-Lite input with the 1.25 ns budget. In ``func`` the
+``clk`` synchronizer takes its ``hclk`` register (``ahb_hresetn_q``), and the path from that register to the
+synchronizer flops is bounded to 937.5 ps without clock latency, with no hold check. The port itself reaches
+the synchronizer only in test mode.
 
 Crossings
 ---------
