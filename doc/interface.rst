@@ -119,8 +119,11 @@ sampled with beat 0 and ignored on the other beats. The next tile may follow
 in the next cycle.
 
 ``wr_ready`` goes low while the tile's slot is still held by an older tile,
-while no segment is free, and while the line staging is full. A tile written
-with ``wr_readers`` = 0 is freed as soon as it closes.
+while no segment is free, and while the line staging is full. For a held slot
+or a missing segment the port takes five beats from the beat that waits (beat
+0 for the slot) before ``wr_ready`` falls, and they are written once the slot
+or segment is free. A tile written with ``wr_readers`` = 0 is freed as soon as
+it closes.
 
 Window request and halo data
 ----------------------------
@@ -170,6 +173,7 @@ Rules for the reading layer
   release covers it.
 - Request no window for a tile after a window for a later tile of the same
   slot.
+- Request no window for a tile written with ``wr_readers`` = 0.
 - Keep the resident tiles within 256 segments, counting each tile until its
   last release takes effect. Stripe settings of 2 to 4 allow this for a 3x3
   layer with dense data (175 segments at b = 4, 95 at b = 3).
@@ -240,7 +244,9 @@ Only word transfers (HSIZE = 2) are supported. An access with another size,
 to an unaligned or unmapped address, or while the main domain is in reset
 ends with the two-cycle ERROR response. IDLE and BUSY transfers get a
 zero-wait OKAY. A register access waits with HREADYOUT low while the request
-crosses into ``clk`` and back, which takes about five ``hclk`` cycles.
+crosses into ``clk`` and back. At the rated clocks its data phase lasts at
+most @@AHB_DATA_PHASE@@ ``hclk`` cycles in traffic, and at most
+@@AHB_FIRST_ACCESS@@ for the first access after either reset.
 
 .. list-table::
    :header-rows: 1
@@ -260,12 +266,14 @@ crosses into ``clk`` and back, which takes about five ``hclk`` cycles.
    * - 0x008
      - STATUS
      - RO
-     - bit 0 DEADLOCK, bit 1 WRITING, bit 2 WINDOWS_BUSY, bit 3
-       RELEASE_BUSY
+     - bit 0 DEADLOCK, bit 1 WRITING, bit 2 WINDOWS_BUSY (an accepted
+       window has data reads still to issue), bit 3 RELEASE_BUSY
    * - 0x00C
      - ERROR
      - RW1C
-     - bit 0 BAD_RELEASE, bit 1 CLEAR_REJECTED, bit 2 CONFIG_REJECTED
+     - bit 0 BAD_RELEASE, bit 1 CLEAR_REJECTED, bit 2 CONFIG_REJECTED. An
+       error raised in the cycle in which its bit is written with 1 stays
+       set.
    * - 0x010
      - FREE_SEGMENTS
      - RO
@@ -290,11 +298,19 @@ seen by that check. Writes to read-only registers are ignored with OKAY.
 
 STATUS.DEADLOCK is set while the writer waits for a free segment with no
 free on its way, the oldest window in flight waits on a tile whose slot has
-not closed since its lookup, and the release path is empty or held. WRITING is set while a tile has been
-started and is not yet closed. A width or height above 2048 is read as 2048,
-since tile coordinates have 9 bits. A LAYER_SIZE or LAYER_STRIPE write is
-not applied while layer n has a resident tile or a window in flight, nor
-when b is outside 2 to 4.
+not closed since its lookup, and the release path is empty or held. A tile
+counts as started from the handshake of its first beat, also while its beats
+wait for the slot or a segment. WRITING is set from then until the tile
+closes, and CLEAR counts the tile as being written for the same time.
+A window in flight, for CLEAR and for configuration writes, is one that
+keeps WINDOWS_BUSY set, so a window's last beats can still wait for
+``hd_ready`` after the bit falls.
+
+LAYER_SIZE reads back the value written. A width or height above 2048 is
+used as 2048, since tile coordinates have 9 bits. A LAYER_SIZE or
+LAYER_STRIPE write is not applied while layer n has a resident tile or a
+window in flight, nor when b is outside 2 to 4, and such a write sets
+ERROR.CONFIG_REJECTED.
 
 Resets
 ------
@@ -324,8 +340,10 @@ reset, ``wr_ready``, ``rq_ready``, ``rl_ready`` and ``hd_valid`` are low, so
 no stream transfer is taken or offered. The ready outputs rise in the first
 cycle after the reset has been removed through its synchronizer, and a
 transfer offered then is taken. The AHB slave treats the main domain as in
-reset until about five ``hclk`` cycles after ``rst_n`` rises and answers
-ERROR in that time.
+reset for a few ``hclk`` cycles after ``rst_n`` rises and answers ERROR in
+that time. At the rated clocks the last ``hclk`` cycle in which an access
+can still end with ERROR is cycle @@ERROR_LAST_CYCLE@@ after the rise, where
+cycle 1 ends at the first ``hclk`` edge after it.
 
 During ``ahb_hresetn`` the slave drives HREADYOUT high with OKAY from the
 first ``hclk`` edge of the reset and takes no transfer. It takes a NONSEQ
