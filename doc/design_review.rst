@@ -147,9 +147,9 @@ Cases found later
        are freed and rewritten before an accepted window has read them, so
        the window returns another tile's bytes.
      - high
-     - A release takes effect only after every earlier window covering the
-       tile has issued its last data read of it. Windows accepted after the
-       release see its effect.
+     - A tile's last release takes effect only after every earlier window
+       covering the tile has issued its last data read of it. Windows
+       accepted after the release see its effect.
      - message and pipeline models, ``test=releases``
      - model and bench pass
    * - DR13

@@ -125,6 +125,11 @@ or a missing segment the port takes five beats from the beat that waits (beat
 or segment is free. A tile written with ``wr_readers`` = 0 is freed as soon as
 it closes.
 
+The writer must not send a tile whose slot is freed only by a release that
+waits, itself or behind earlier releases, for a tile sent after it, for that
+tile's close or through a window that needs it (Ordering). The block does
+not check this rule.
+
 Window request and halo data
 ----------------------------
 
@@ -155,8 +160,21 @@ cycles.
 Ordering
 ~~~~~~~~
 
-A release takes effect only after every window accepted in an earlier cycle
-or in the same cycle, and covering the release's tile, has read that tile.
+A release is ordered after every window accepted in an earlier cycle or in
+the same cycle. While such a window covering the release's tile has still to
+read that tile, two kinds of release wait:
+
+- the tile's last release, which frees the slot and segments, waits until
+  those windows have read the tile;
+- a release of a tile that has not closed in its slot yet, or whose slot
+  holds another tile, waits for a tile to close in that slot.
+
+A waiting release is checked again when a tile closes in its slot and when
+those windows have read the tile. Every other release takes effect at once,
+since a release that leaves readers on a closed tile frees nothing. Releases
+are taken one at a time, so a release that waits holds every later release
+behind it.
+
 The reading layer can therefore release a tile right after its last window
 request on it, before the halo data has returned. A window accepted after a
 release sees the release's effect.
@@ -165,7 +183,10 @@ Rules for the reading layer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Request a window only for tiles whose slots will be freed by windows
-  requested before it.
+  requested before it, and offer the releases that free those slots ahead
+  of every release that this window or a later one holds (Ordering): the
+  last release of a tile such a window covers, and a release of such a tile
+  that has not closed yet.
 - Request a window for a tile only after any older tile with the same layer
   number and coordinates has had its last release accepted.
 - Release the tiles of one slot in the order they were written, and
@@ -178,8 +199,9 @@ Rules for the reading layer
   last release takes effect. Stripe settings of 2 to 4 allow this for a 3x3
   layer with dense data (175 segments at b = 4, 95 at b = 3).
 
-The block does not check these rules. When they are broken it can deadlock,
-which STATUS.DEADLOCK shows, or return an older tile's data.
+The block does not check these rules. When they are broken it can deadlock
+or return an older tile's data. STATUS.DEADLOCK shows only a deadlock in
+which the writer waits for a segment.
 
 Requests that meet
 ------------------
@@ -198,17 +220,21 @@ Requests that meet
      - the window waits until a tile with its coordinates closes in that
        slot
    * - a release and a window on the same tile in one cycle
-     - the window is earlier, so the release waits until it has read the
-       tile
+     - the window is earlier: the tile's last release waits until the
+       window has read the tile, and a release that leaves readers takes
+       effect at once
    * - a release while an earlier window on the tile is still reading
        (``hd_ready`` low)
-     - the release waits, and releases behind it wait too
+     - the tile's last release waits, and releases behind it wait too; a
+       release that leaves readers takes effect at once
    * - a release of a tile that is still being written, with an earlier
        window on it
-     - the release waits for the window, which waits for the close; the
-       release then takes effect normally
+     - the release waits for the close, and releases behind it wait too;
+       it then takes effect, or as the tile's last release waits on until
+       the window has read the tile
    * - a release of a tile that is not resident, has other coordinates in
-       its slot, or whose count is already 0
+       its slot, or whose count is already 0, with no earlier window on it
+       still to read it
      - dropped, ERROR.BAD_RELEASE set
    * - two releases of one tile back to back
      - both take effect in order, the second after the first's

@@ -369,9 +369,13 @@ A slot goes through four states: free, writing (first beat taken), closed
   header read and compared while the window waits, so a close in the cycles
   of the lookup itself is not missed.
 - A release is ordered after every window accepted before it or in the same
-  cycle. It takes effect only when each such window that covers its tile has
-  issued its last data read. Releases are taken one at a time, so a held
-  release holds later ones too.
+  cycle. While such a window that covers its tile has still to issue its
+  last data read of the tile, the release is held if it is the tile's last
+  or if its check finds the tile not closed or not matching. A release that
+  leaves readers on a closed tile frees nothing and takes effect at once. A
+  held release is checked again when a tile closes in its slot and when
+  those windows have issued their reads. Releases are taken one at a time,
+  so a held release holds later ones too.
 - A window accepted after a release observes that release. While the release
   is in the path, such a window does not look up the release's slot, and it
   looks up again once the release has taken effect.
@@ -386,22 +390,13 @@ A slot goes through four states: free, writing (first beat taken), closed
 Rules for the reading layer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block does not check these rules. When they are broken it can deadlock
-or return an older tile's data.
-
-- A window may be requested only for tiles whose slots will be freed by
-  windows requested before it.
-- A window for a tile may be requested only after any older tile with the
-  same layer number and coordinates has had its last release accepted.
-  Otherwise the window can match the older tile, which is closed, and return
-  its data.
-- The resident tiles must fit in 256 segments, counting each tile until its
-  last release takes effect.
-- Releases of the tiles of one slot come in the order the tiles were
-  written, and a tile is released only when it is closed at the handshake
-  or a window requested before the release (or in its cycle) covers it.
-- No window is requested for a tile after a window for a later tile of the
-  same slot.
+The rules for the reading layer, and the order rule for the writer, are
+given in the interface description (Rules for the reading layer, Tile write
+stream). The block does not check them. When they are broken it can
+deadlock or return an older tile's data. A window requested before an older
+tile with the same layer number and coordinates has had its last release
+accepted, for example, can match that tile, which is closed, and return its
+data.
 
 For a 3x3 layer the working set is 2W + 3 tiles of a stripe W tiles wide, at
 most five segments each with incompressible data. At b = 4 that is 175
