@@ -257,8 +257,8 @@ Resets (doc/interface.rst, Resets):
 - ``rst_n`` alone clears the whole block, configuration included. While the
   main domain is in reset, ``wr_ready``, ``rq_ready``, ``rl_ready`` and
   ``hd_valid`` are low. The ready outputs rise in the first cycle after the
-  reset has left its synchronizer. The AHB slave answers ERROR until about
-  five ``hclk`` cycles after ``rst_n`` rises.
+  reset has left its synchronizer. The AHB slave can answer ERROR up to
+  ``hclk`` cycle @@ERROR_LAST_CYCLE@@ after ``rst_n`` rises.
 - ``ahb_hresetn`` alone idles the AHB slave and clears both halves of the
   bridge; the main domain keeps running with its configuration. During it
   the slave drives HREADYOUT high with OKAY and takes no transfer.
@@ -490,8 +490,8 @@ Estimates
 Open items
 ----------
 
-``signoff/pending`` is empty: nothing fails in either outline. What stays
-open is listed in README.md (Open items) with its run.
+``signoff/pending`` lists the misses of the latest sign-off run, which the
+README (Open items) names with its run together with what else stays open.
 
 .. list-table::
    :header-rows: 1

@@ -119,8 +119,16 @@ sampled with beat 0 and ignored on the other beats. The next tile may follow
 in the next cycle.
 
 ``wr_ready`` goes low while the tile's slot is still held by an older tile,
-while no segment is free, and while the line staging is full. A tile written
-with ``wr_readers`` = 0 is freed as soon as it closes.
+while no segment is free, and while the line staging is full. For a held slot
+or a missing segment the port takes five beats from the beat that waits (beat
+0 for the slot) before ``wr_ready`` falls, and they are written once the slot
+or segment is free. A tile written with ``wr_readers`` = 0 is freed as soon as
+it closes.
+
+The writer must not send a tile whose slot is freed only by a release that
+waits, itself or behind earlier releases, for a tile sent after it, for that
+tile's close or through a window that needs it (Ordering). The block does
+not check this rule.
 
 Window request and halo data
 ----------------------------
@@ -152,8 +160,21 @@ cycles.
 Ordering
 ~~~~~~~~
 
-A release takes effect only after every window accepted in an earlier cycle
-or in the same cycle, and covering the release's tile, has read that tile.
+A release is ordered after every window accepted in an earlier cycle or in
+the same cycle. While such a window covering the release's tile has still to
+read that tile, two kinds of release wait:
+
+- the tile's last release, which frees the slot and segments, waits until
+  those windows have read the tile;
+- a release of a tile that has not closed in its slot yet, or whose slot
+  holds another tile, waits for a tile to close in that slot.
+
+A waiting release is checked again when a tile closes in its slot and when
+those windows have read the tile. Every other release takes effect at once,
+since a release that leaves readers on a closed tile frees nothing. Releases
+are taken one at a time, so a release that waits holds every later release
+behind it.
+
 The reading layer can therefore release a tile right after its last window
 request on it, before the halo data has returned. A window accepted after a
 release sees the release's effect.
@@ -162,7 +183,10 @@ Rules for the reading layer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Request a window only for tiles whose slots will be freed by windows
-  requested before it.
+  requested before it, and offer the releases that free those slots ahead
+  of every release that this window or a later one holds (Ordering): the
+  last release of a tile such a window covers, and a release of such a tile
+  that has not closed yet.
 - Request a window for a tile only after any older tile with the same layer
   number and coordinates has had its last release accepted.
 - Release the tiles of one slot in the order they were written, and
@@ -170,12 +194,14 @@ Rules for the reading layer
   release covers it.
 - Request no window for a tile after a window for a later tile of the same
   slot.
+- Request no window for a tile written with ``wr_readers`` = 0.
 - Keep the resident tiles within 256 segments, counting each tile until its
   last release takes effect. Stripe settings of 2 to 4 allow this for a 3x3
   layer with dense data (175 segments at b = 4, 95 at b = 3).
 
-The block does not check these rules. When they are broken it can deadlock,
-which STATUS.DEADLOCK shows, or return an older tile's data.
+The block does not check these rules. When they are broken it can deadlock
+or return an older tile's data. STATUS.DEADLOCK shows only a deadlock in
+which the writer waits for a segment.
 
 Requests that meet
 ------------------
@@ -194,17 +220,21 @@ Requests that meet
      - the window waits until a tile with its coordinates closes in that
        slot
    * - a release and a window on the same tile in one cycle
-     - the window is earlier, so the release waits until it has read the
-       tile
+     - the window is earlier: the tile's last release waits until the
+       window has read the tile, and a release that leaves readers takes
+       effect at once
    * - a release while an earlier window on the tile is still reading
        (``hd_ready`` low)
-     - the release waits, and releases behind it wait too
+     - the tile's last release waits, and releases behind it wait too; a
+       release that leaves readers takes effect at once
    * - a release of a tile that is still being written, with an earlier
        window on it
-     - the release waits for the window, which waits for the close; the
-       release then takes effect normally
+     - the release waits for the close, and releases behind it wait too;
+       it then takes effect, or as the tile's last release waits on until
+       the window has read the tile
    * - a release of a tile that is not resident, has other coordinates in
-       its slot, or whose count is already 0
+       its slot, or whose count is already 0, with no earlier window on it
+       still to read it
      - dropped, ERROR.BAD_RELEASE set
    * - two releases of one tile back to back
      - both take effect in order, the second after the first's
@@ -240,7 +270,9 @@ Only word transfers (HSIZE = 2) are supported. An access with another size,
 to an unaligned or unmapped address, or while the main domain is in reset
 ends with the two-cycle ERROR response. IDLE and BUSY transfers get a
 zero-wait OKAY. A register access waits with HREADYOUT low while the request
-crosses into ``clk`` and back, which takes about five ``hclk`` cycles.
+crosses into ``clk`` and back. At the rated clocks its data phase lasts at
+most @@AHB_DATA_PHASE@@ ``hclk`` cycles in traffic, and at most
+@@AHB_FIRST_ACCESS@@ for the first access after either reset.
 
 .. list-table::
    :header-rows: 1
@@ -260,12 +292,14 @@ crosses into ``clk`` and back, which takes about five ``hclk`` cycles.
    * - 0x008
      - STATUS
      - RO
-     - bit 0 DEADLOCK, bit 1 WRITING, bit 2 WINDOWS_BUSY, bit 3
-       RELEASE_BUSY
+     - bit 0 DEADLOCK, bit 1 WRITING, bit 2 WINDOWS_BUSY (an accepted
+       window has data reads still to issue), bit 3 RELEASE_BUSY
    * - 0x00C
      - ERROR
      - RW1C
-     - bit 0 BAD_RELEASE, bit 1 CLEAR_REJECTED, bit 2 CONFIG_REJECTED
+     - bit 0 BAD_RELEASE, bit 1 CLEAR_REJECTED, bit 2 CONFIG_REJECTED. An
+       error raised in the cycle in which its bit is written with 1 stays
+       set.
    * - 0x010
      - FREE_SEGMENTS
      - RO
@@ -290,11 +324,19 @@ seen by that check. Writes to read-only registers are ignored with OKAY.
 
 STATUS.DEADLOCK is set while the writer waits for a free segment with no
 free on its way, the oldest window in flight waits on a tile whose slot has
-not closed since its lookup, and the release path is empty or held. WRITING is set while a tile has been
-started and is not yet closed. A width or height above 2048 is read as 2048,
-since tile coordinates have 9 bits. A LAYER_SIZE or LAYER_STRIPE write is
-not applied while layer n has a resident tile or a window in flight, nor
-when b is outside 2 to 4.
+not closed since its lookup, and the release path is empty or held. A tile
+counts as started from the handshake of its first beat, also while its beats
+wait for the slot or a segment. WRITING is set from then until the tile
+closes, and CLEAR counts the tile as being written for the same time.
+A window in flight, for CLEAR and for configuration writes, is one that
+keeps WINDOWS_BUSY set, so a window's last beats can still wait for
+``hd_ready`` after the bit falls.
+
+LAYER_SIZE reads back the value written. A width or height above 2048 is
+used as 2048, since tile coordinates have 9 bits. A LAYER_SIZE or
+LAYER_STRIPE write is not applied while layer n has a resident tile or a
+window in flight, nor when b is outside 2 to 4, and such a write sets
+ERROR.CONFIG_REJECTED.
 
 Resets
 ------
@@ -324,8 +366,10 @@ reset, ``wr_ready``, ``rq_ready``, ``rl_ready`` and ``hd_valid`` are low, so
 no stream transfer is taken or offered. The ready outputs rise in the first
 cycle after the reset has been removed through its synchronizer, and a
 transfer offered then is taken. The AHB slave treats the main domain as in
-reset until about five ``hclk`` cycles after ``rst_n`` rises and answers
-ERROR in that time.
+reset for a few ``hclk`` cycles after ``rst_n`` rises and answers ERROR in
+that time. At the rated clocks the last ``hclk`` cycle in which an access
+can still end with ERROR is cycle @@ERROR_LAST_CYCLE@@ after the rise, where
+cycle 1 ends at the first ``hclk`` edge after it.
 
 During ``ahb_hresetn`` the slave drives HREADYOUT high with OKAY from the
 first ``hclk`` edge of the reset and takes no transfer. It takes a NONSEQ

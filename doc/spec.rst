@@ -228,9 +228,71 @@ Windows that span several tiles still return one beat a cycle at
 of 4x4 pixels over 2x2 tiles and of 6x6 and 8x8 pixels over 3x3 tiles
 return 100.00 beats per 100 cycles over 4,000 cycles, as at ``WINDOWS`` = 8
 (``test=spanning``, ``make -f tb/Makefile run RUN="+test=spanning"``).
-Windows of two to eight beats across tile edges return 33 to 71 beats per
-100 cycles at both settings, so the window slots do not set that limit
-(``+test=spanning +span_small``).
+Smaller windows across tile edges return fewer beats per cycle. The table
+gives halo beats per 100 cycles over a steady window of 1,000 cycles, with
+the request port full and ``hd_ready`` high, on resident tiles. Without
+releases, each phase holds its releases until its windows have returned
+(``+test=spanning +span_small +span_hold_releases``, the default seed and
+seeds 1 and 2). With releases, each window's tiles are released as its last
+beat returns (``+test=spanning +span_small``, the default seed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pixels (width x height)
+     - tiles
+     - no release, ``WINDOWS`` = 4
+     - no release, ``WINDOWS`` = 16
+     - releases, ``WINDOWS`` = 4
+     - releases, ``WINDOWS`` = 16
+   * - 2x1
+     - 2
+     - 65.5 to 66.2
+     - 92.0 to 94.0
+     - 41.8
+     - 51.1
+   * - 1x2
+     - 2
+     - 65.9 to 66.3
+     - 66.2 to 66.7
+     - 33.4
+     - 33.4
+   * - 2x2
+     - 4
+     - 66.1 to 66.3
+     - 65.9 to 66.3
+     - 42.3
+     - 40.4
+   * - 2x4
+     - 4
+     - 79.8 to 80.0
+     - 79.8 to 80.1
+     - 67.3
+     - 66.7
+   * - 1x8
+     - 3
+     - 76.9 to 77.5
+     - 76.3 to 77.2
+     - 70.7
+     - 68.7
+   * - 3x2
+     - 4
+     - 99.8 to 100.0
+     - 98.0 to 100.0
+     - 66.9
+     - 70.4
+   * - 4x2
+     - 4
+     - 100.0
+     - 100.0
+     - 91.6
+     - 88.6
+   * - 8x1
+     - 3
+     - 100.0
+     - 100.0
+     - 99.9
+     - 100.0
 
 First-beat latency
 ~~~~~~~~~~~~~~~~~~
@@ -307,9 +369,13 @@ A slot goes through four states: free, writing (first beat taken), closed
   header read and compared while the window waits, so a close in the cycles
   of the lookup itself is not missed.
 - A release is ordered after every window accepted before it or in the same
-  cycle. It takes effect only when each such window that covers its tile has
-  issued its last data read. Releases are taken one at a time, so a held
-  release holds later ones too.
+  cycle. While such a window that covers its tile has still to issue its
+  last data read of the tile, the release is held if it is the tile's last
+  or if its check finds the tile not closed or not matching. A release that
+  leaves readers on a closed tile frees nothing and takes effect at once. A
+  held release is checked again when a tile closes in its slot and when
+  those windows have issued their reads. Releases are taken one at a time,
+  so a held release holds later ones too.
 - A window accepted after a release observes that release. While the release
   is in the path, such a window does not look up the release's slot, and it
   looks up again once the release has taken effect.
@@ -324,22 +390,13 @@ A slot goes through four states: free, writing (first beat taken), closed
 Rules for the reading layer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block does not check these rules. When they are broken it can deadlock
-or return an older tile's data.
-
-- A window may be requested only for tiles whose slots will be freed by
-  windows requested before it.
-- A window for a tile may be requested only after any older tile with the
-  same layer number and coordinates has had its last release accepted.
-  Otherwise the window can match the older tile, which is closed, and return
-  its data.
-- The resident tiles must fit in 256 segments, counting each tile until its
-  last release takes effect.
-- Releases of the tiles of one slot come in the order the tiles were
-  written, and a tile is released only when it is closed at the handshake
-  or a window requested before the release (or in its cycle) covers it.
-- No window is requested for a tile after a window for a later tile of the
-  same slot.
+The rules for the reading layer, and the order rule for the writer, are
+given in the interface description (Rules for the reading layer, Tile write
+stream). The block does not check them. When they are broken it can
+deadlock or return an older tile's data. A window requested before an older
+tile with the same layer number and coordinates has had its last release
+accepted, for example, can match that tile, which is closed, and return its
+data.
 
 For a 3x3 layer the working set is 2W + 3 tiles of a stripe W tiles wide, at
 most five segments each with incompressible data. At b = 4 that is 175
