@@ -24,6 +24,7 @@ $(eval $(call run_model,protocol,tile_protocol,stuck,,pass))
 $(eval $(call run_model,protocol_segments,tile_protocol,stuck,SHARED_SLOT=false SEGMENTS=3,pass))
 $(eval $(call run_model,protocol_no_release_wake,tile_protocol,stuck,WAKE_ON_RELEASE=false,pass))
 $(eval $(call run_model,protocol_seen_by_check,tile_protocol,stuck,SEEN_BY_HOLD=false RELEASE_COUNTED=true,pass))
+$(eval $(call run_model,protocol_three_tiles,tile_protocol,stuck,TILES=3 SHARED_SLOT=false SEGMENTS=4,pass))
 $(eval $(call run_model,pipeline,tracker_pipeline,stuttering,,pass))
 $(eval $(call run_model,pipeline_seen_by_check,tracker_pipeline,stuttering,SEEN_BY_HOLD=false RELEASE_COUNTED=true,pass))
 
@@ -34,6 +35,9 @@ $(eval $(call run_model,protocol_release_seen,tile_protocol,stuck,RELEASE_SEEN=f
 $(eval $(call run_model,protocol_wake_on_release,tile_protocol,stuck,SEEN_BY_HOLD=false RELEASE_COUNTED=true WAKE_ON_RELEASE=false,a waiting window whose tile is ready is woken))
 $(eval $(call run_model,protocol_release_counted,tile_protocol,stuck,SEEN_BY_HOLD=false,a waiting window whose tile is ready is woken))
 $(eval $(call run_model,protocol_close_sample,tile_protocol,stuck,CLOSE_SAMPLE=false,a waiting window whose tile is ready is woken))
+$(eval $(call run_model,protocol_release_order,tile_protocol,stuck,TILES=3 SHARED_SLOT=false SEGMENTS=4 RELEASE_ORDER=false,deadlock))
+$(eval $(call run_model,protocol_release_at_once,tile_protocol,stuck,TILES=3 SHARED_SLOT=false SEGMENTS=4 EARLY_RELEASE=false RELEASE_AT_ONCE=false,deadlock))
+$(eval $(call run_model,protocol_recheck_on_close,tile_protocol,stuck,TILES=3 SHARED_SLOT=false SEGMENTS=4 RECHECK_ON_CLOSE=false,deadlock))
 $(eval $(call run_model,pipeline_release_hold,tracker_pipeline,stuttering,RELEASE_HOLD=false,a window that has its tile never loses it))
 $(eval $(call run_model,pipeline_release_seen,tracker_pipeline,stuttering,RELEASE_SEEN=false,window proceeds on another tile))
 $(eval $(call run_model,pipeline_same_cycle_before,tracker_pipeline,stuttering,SAME_CYCLE_BEFORE=false,bad release))

@@ -1,13 +1,18 @@
 const
+  TILES: 2;               -- a tile 3 follows tile 2 and reuses tile 1's slot
   SHARED_SLOT: true;      -- tile 2 reuses tile 1's slot, else it is the neighbour
   SEGMENTS: 2;
   TILE_SEGMENTS: 2;
   WINDOWS: 2;
   SEGMENT_RULE: true;     -- software keeps resident tiles within the segments
+  EARLY_RELEASE: true;    -- software releases a tile before its close under an earlier window
+  RELEASE_ORDER: true;    -- software keeps last releases behind those that earlier windows need
 
   -- The switches below hold the specified design. Make also runs them flipped
   -- one by one, and each such run must stop on the fault the rule prevents.
   RELEASE_HOLD: true;     -- a release waits for earlier windows on its tile
+  RELEASE_AT_ONCE: true;  -- unless it finds the tile closed with more than one reader
+  RECHECK_ON_CLOSE: true; -- a held release is checked again when a tile closes in its slot
   RELEASE_SEEN: true;     -- a window accepted after a release waits for its effect
   SEEN_BY_HOLD: true;     -- such a window holds its lookup, else its lookup answers wait
   WAKE_ON_RELEASE: true;  -- a release effect wakes waiting windows
@@ -15,8 +20,8 @@ const
   CLOSE_SAMPLE: true;     -- the close count is sampled with the header read
 
 type
-  tile_t: 1 .. 2;
-  tile_ref_t: 0 .. 2;     -- 0 is no tile
+  tile_t: 1 .. TILES;
+  tile_ref_t: 0 .. TILES; -- 0 is no tile
   window_t: 1 .. WINDOWS;
   window_count_t: 0 .. WINDOWS;
   segment_t: 1 .. SEGMENTS;
@@ -67,6 +72,7 @@ var
   wait_entry: array [window_t] of record valid: boolean; sample: count_t; end;
   release: record
     valid: boolean;
+    held: boolean;        -- checked and held, until a close in its slot or the windows' reads
     tile: tile_t;
     before: array [window_t] of boolean;  -- windows accepted before the release
   end;
@@ -107,10 +113,32 @@ end;
 
 function key_of(t: tile_t): key_t;
 begin
-  if t = 2 & !same_key then
+  if t != 1 & !same_key then
     return 1;
   end;
   return 0;
+end;
+
+-- The tile written before t in t's slot, 0 if none.
+function slot_before(t: tile_t): tile_ref_t;
+begin
+  if t = 2 & SHARED_SLOT then
+    return 1;
+  end;
+  if t = 3 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function covers(window_tile: tile_t; t: tile_t): boolean;
+begin
+  return slot_of(window_tile) = slot_of(t) & key_of(window_tile) = key_of(t);
+end;
+
+function last_sent(t: tile_t): boolean;
+begin
+  return releases_sent[t] >= readers[t];
 end;
 
 -- ORDERING CONDITIONS
@@ -120,8 +148,19 @@ begin
   return exists w: window_t do
     release.before[w]
     & window[w].phase != WINDOW_DONE
-    & key_of(window[w].tile) = key_of(release.tile)
+    & covers(window[w].tile, release.tile)
   end;
+end;
+
+-- A release that leaves a reader frees nothing, so earlier windows need not hold it.
+function frees_nothing(): boolean;
+var s: slot_t;
+begin
+  s := slot_of(release.tile);
+  if slot[s].state != SLOT_CLOSED then
+    return false;
+  end;
+  return slot[s].key = key_of(release.tile) & slot[s].readers > 1;
 end;
 
 function release_blocks(w: window_t): boolean;
@@ -160,37 +199,83 @@ begin
   end;
   deadlock_status := writer.phase = WRITER_SEGMENT & !grant.valid
     & !any_free_segment() & !free_message.valid & oldest_waits
-    & (!release.valid | release_held());
+    & (!release.valid | (release.held & release_held()));
 end;
 
 -- SOFTWARE RULE
 
-function window_allowed(t: tile_t): boolean;
+-- Tiles counted by the segment rule for a window on t. A tile of t's own
+-- slot is left out, because t is written only after it has been freed.
+function resident_tiles(t: tile_t): tile_ref_t;
+var count: tile_ref_t;
 begin
-  if releases_sent[t] >= readers[t] then
+  count := 1;
+  for u: tile_t do
+    if u < t & slot_of(u) != slot_of(t) & !last_sent(u) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function window_allowed(t: tile_t): boolean;
+var before: tile_ref_t;
+begin
+  if last_sent(t) then
     return false;
   end;
-  if SHARED_SLOT & t = 1 & exists w: window_t do window[w].phase != WINDOW_IDLE & window[w].tile = 2 end then
+  if exists w: window_t do
+       window[w].phase != WINDOW_IDLE & window[w].tile > t & slot_of(window[w].tile) = slot_of(t)
+     end then
     return false;
   end;
-  if t = 2 & same_key & releases_sent[1] < readers[1] then
-    return false;
+  before := slot_before(t);
+  if before != 0 & same_key then
+    if !last_sent(before) then
+      return false;
+    end;
   end;
-  if SEGMENT_RULE & !SHARED_SLOT & t = 2 & releases_sent[1] < readers[1] & 2 * TILE_SEGMENTS > SEGMENTS then
+  if SEGMENT_RULE & resident_tiles(t) * TILE_SEGMENTS > SEGMENTS then
     return false;
   end;
   return true;
 end;
 
-function release_allowed(t: tile_t): boolean;
+-- A last release is held by the windows before it, and they read in order,
+-- so it must not be requested ahead of a last release that a tile of one of
+-- them waits for.
+function last_release_allowed(t: tile_t): boolean;
+var before: tile_ref_t;
 begin
-  if releases_sent[t] >= readers[t] then
+  for w: window_t do
+    if window[w].phase != WINDOW_IDLE & window[w].phase != WINDOW_DONE then
+      before := slot_before(window[w].tile);
+      if before != 0 & before != t then
+        if !last_sent(before) then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function release_allowed(t: tile_t): boolean;
+var before: tile_ref_t;
+begin
+  if last_sent(t) then
     return false;
   end;
-  if SHARED_SLOT & t = 2 & releases_sent[1] < readers[1] then
+  before := slot_before(t);
+  if before != 0 then
+    if !last_sent(before) then
+      return false;
+    end;
+  end;
+  if RELEASE_ORDER & releases_sent[t] + 1 = readers[t] & !last_release_allowed(t) then
     return false;
   end;
-  if !RELEASE_HOLD then
+  if !RELEASE_HOLD | !EARLY_RELEASE then
     return tile_state[t] = TILE_RESIDENT;
   end;
   return tile_state[t] = TILE_RESIDENT
@@ -207,13 +292,21 @@ end;
 
 -- START
 
-ruleset shared_key: boolean; first_readers: readers_t; second_readers: readers_t do
+ruleset shared_key: boolean; first_readers: readers_t; second_readers: readers_t; third_readers: readers_t do
   startstate "workload"
   begin
-    assume "neighbour tiles differ" SHARED_SLOT | !shared_key;
+    assume "neighbour tiles differ" SHARED_SLOT | TILES = 3 | !shared_key;
+    assume "tile 3 only beside a neighbour" TILES = 2 | !SHARED_SLOT;
+    assume "no reader count for a missing tile" TILES = 3 | third_readers = 0;
+    assume "of three tiles only tile 2 has two readers" TILES = 2 | (first_readers = 1 & second_readers = 2 & third_readers = 1 & !shared_key);
     same_key := shared_key;
     readers[1] := first_readers;
     readers[2] := second_readers;
+    for t: tile_t do
+      if t = 3 then
+        readers[t] := third_readers;
+      end;
+    end;
     windows_sent := 0;
     for t: tile_t do
       releases_sent[t] := 0;
@@ -247,6 +340,7 @@ ruleset shared_key: boolean; first_readers: readers_t; second_readers: readers_t
       undefine slot[s].segments;
     end;
     release.valid := false;
+    release.held := false;
     undefine release.tile;
     for w: window_t do
       release.before[w] := false;
@@ -402,11 +496,15 @@ begin
   undefine close_message.segments;
   writer.granted := 0;
   undefine writer.segments;
-  if t = 1 then
-    writer.tile := 2;
+  if t < TILES then
+    writer.tile := t + 1;
     writer.phase := WRITER_FIRST;
   else
     writer.phase := WRITER_DONE;
+  end;
+  if RECHECK_ON_CLOSE & release.held & slot_of(release.tile) = s then
+    release.held := false;
+    cover "a held release is checked again at a close" true;
   end;
   update_status();
 end;
@@ -526,13 +624,24 @@ ruleset w: window_t do
   end;
 end;
 
-rule "release takes effect"
-  release.valid & (!RELEASE_HOLD | !release_held()) & !free_message.valid
+rule "release check"
+  release.valid & !release.held & !free_message.valid
 ==>
 var s: slot_t; t: tile_t;
 begin
   t := release.tile;
   s := slot_of(t);
+
+  -- Held
+  if RELEASE_HOLD & release_held() & !(RELEASE_AT_ONCE & frees_nothing()) then
+    release.held := true;
+    cover "a release is held before its tile closes" slot[s].state != SLOT_CLOSED;
+    update_status();
+    return;
+  end;
+  cover "a release that frees nothing passes an earlier window" release_held();
+
+  -- Takes effect
   if slot[s].state != SLOT_CLOSED then
     error "bad release: slot not closed";
   end;
@@ -575,6 +684,14 @@ begin
   for w: window_t do
     release.before[w] := false;
   end;
+  update_status();
+end;
+
+rule "release checked again"
+  release.valid & release.held & !release_held()
+==>
+begin
+  release.held := false;
   update_status();
 end;
 
@@ -647,7 +764,7 @@ cover "a waiting window is woken"
   exists w: window_t do wake_message[w] end;
 
 cover "a release is held by an earlier window"
-  release.valid & release_held();
+  release.held & release_held();
 
 cover "tile 2 takes a segment of tile 1"
   tile_state[2] = TILE_WRITING & tile_state[1] = TILE_FREED & writer.granted > 0;

@@ -5,6 +5,8 @@ const
   -- The switches below hold the specified design. Make also runs them flipped
   -- one by one, and each such run must stop on the fault the rule prevents.
   RELEASE_HOLD: true;       -- a release waits for earlier windows on its tile
+  RELEASE_AT_ONCE: true;    -- unless its check finds the tile closed with more than one reader
+  RECHECK_ON_CLOSE: true;   -- a held release is read again when a tile closes in the slot
   RELEASE_SEEN: true;       -- a window accepted after a release waits for its effect
   SEEN_BY_HOLD: true;       -- such a window holds its lookup, else it is sent to wait in cycle 2
   SAME_CYCLE_BEFORE: true;  -- a window accepted with the release counts as earlier
@@ -47,7 +49,12 @@ type
     WINDOW_OFFSET,          -- prefix sums and addresses (cycle 5)
     WINDOW_DATA             -- data read in the in-order pipeline (cycle 6)
   };
-  release_phase_t: enum { PATH_EMPTY, PATH_HELD, PATH_WRITE };
+  release_phase_t: enum {
+    PATH_EMPTY,
+    PATH_READ,              -- header and chain read requested
+    PATH_CHECK,             -- check, then write-back, free or hold at the end of the cycle
+    PATH_HELD               -- held until a close in the slot or the earlier windows' reads
+  };
 
   -- Slot state flops, close count, header and chain word of the one slot
   slot_t: record
@@ -90,6 +97,7 @@ type
       tile: tile_t;
       before: array [window_t] of boolean;
       snapshot: slot_t;
+      blocked: boolean;     -- an earlier window on the tile had not read it at the header read
     end;
 
     windows_sent: request_count_t;
@@ -153,11 +161,40 @@ begin
   return exists w: window_t do data_reader(w) end;
 end;
 
-function release_held(): boolean;
+function release_blocked(): boolean;
 begin
   return RELEASE_HOLD & exists w: window_t do
     st.release.before[w] & in_flight(w) & layer_of(st.window[w].tile) = layer_of(st.release.tile)
   end;
+end;
+
+-- Outcome of the check cycle. A release that leaves a reader frees nothing, so
+-- earlier windows need not hold it.
+function release_holds(): boolean;
+var snap: slot_t;
+begin
+  if !st.release.blocked then
+    return false;
+  end;
+  if !RELEASE_AT_ONCE then
+    return true;
+  end;
+  snap := st.release.snapshot;
+  if snap.state != SLOT_CLOSED then
+    return true;
+  end;
+  return snap.layer != layer_of(st.release.tile) | snap.readers < 2;
+end;
+
+function release_writes(): boolean;
+begin
+  return st.release.phase = PATH_CHECK & !release_holds();
+end;
+
+function release_waits(): boolean;
+begin
+  return st.release.phase = PATH_READ | st.release.phase = PATH_HELD
+    | (st.release.phase = PATH_CHECK & release_holds());
 end;
 
 function release_blocks(w: window_t): boolean;
@@ -262,7 +299,7 @@ begin
     end;
   end;
   if release_tile != 0 then
-    if st.release.phase = PATH_HELD | !release_allowed(release_tile, request) then
+    if release_waits() | !release_allowed(release_tile, request) then
       return false;
     end;
   end;
@@ -277,14 +314,14 @@ begin
       return false;
     end;
   end;
-  if grant != GRANT_NONE & st.release.phase = PATH_WRITE then
+  if grant != GRANT_NONE & release_writes() then
     return false;
   end;
   if grant = GRANT_CLOSE then
     return close_requested();
   end;
   if grant = GRANT_RELEASE then
-    return st.release.phase = PATH_HELD & !release_held();
+    return st.release.phase = PATH_READ;
   end;
   if grant != GRANT_NONE then
     return st.window[grant].phase = WINDOW_LOOKUP & !(SEEN_BY_HOLD & release_blocks(grant));
@@ -309,6 +346,7 @@ begin
   release_state.release.phase := PATH_EMPTY;
   undefine release_state.release.tile;
   undefine release_state.release.snapshot;
+  undefine release_state.release.blocked;
   for w: window_t do
     release_state.release.before[w] := false;
   end;
@@ -393,8 +431,25 @@ ruleset request: tile_ref_t; release_tile: tile_ref_t; beat: boolean; drain: boo
       close_distance[d] := false;
     end;
 
+    -- Release hold
+    if st.release.phase = PATH_CHECK & release_holds() then
+      nx.release.phase := PATH_HELD;
+      undefine nx.release.snapshot;
+      undefine nx.release.blocked;
+      cover "a release is held before its tile closes" st.release.snapshot.state != SLOT_CLOSED;
+      cover "a tile closes in the check cycle of a held release" grant = GRANT_CLOSE;
+    end;
+    if st.release.phase = PATH_HELD & !release_blocked() then
+      nx.release.phase := PATH_READ;
+    end;
+    if RECHECK_ON_CLOSE & grant = GRANT_CLOSE & nx.release.phase = PATH_HELD then
+      nx.release.phase := PATH_READ;
+      cover "a held release is read again at a close" true;
+    end;
+
     -- Release write, second cycle of the read-modify-write
-    if st.release.phase = PATH_WRITE then
+    if release_writes() then
+      cover "a release that frees nothing passes an earlier window" st.release.blocked;
       snap := st.release.snapshot;
       t := st.release.tile;
       if snap.state != SLOT_CLOSED then
@@ -421,8 +476,9 @@ ruleset request: tile_ref_t; release_tile: tile_ref_t; beat: boolean; drain: boo
 
     -- Header and chain port
     if grant = GRANT_RELEASE then
-      nx.release.phase := PATH_WRITE;
+      nx.release.phase := PATH_CHECK;
       nx.release.snapshot := st.slot;
+      nx.release.blocked := release_blocked();
     elsif grant = GRANT_CLOSE then
       t := st.writer.tile;
       if st.slot.state != SLOT_WRITING then
@@ -594,7 +650,7 @@ ruleset request: tile_ref_t; release_tile: tile_ref_t; beat: boolean; drain: boo
       end;
     end;
     if release_tile != 0 then
-      nx.release.phase := PATH_HELD;
+      nx.release.phase := PATH_READ;
       nx.release.tile := release_tile;
       nx.releases_sent[release_tile] := st.releases_sent[release_tile] + 1;
       for v: window_t do
@@ -642,7 +698,7 @@ liveness "the workload completes"
   all_done();
 
 cover "a release is held by an earlier window"
-  st.release.phase = PATH_HELD & release_held();
+  st.release.phase = PATH_HELD & release_blocked();
 
 cover "a window waits for an earlier release"
   exists w: window_t do
