@@ -8,8 +8,9 @@ message model, ``tile_protocol.m``, has every unit exchange messages with no
 timing. The pipeline model, ``tracker_pipeline.m``, fires one rule per clock
 cycle and holds the slot state table, the close counts, the window wait
 entries, the header port and the release path. ``make model`` runs both with
-rumur outside CI. Each run prints its state count and time, and every
-counterexample below is a directed case in doc/model_cases.rst.
+rumur outside CI. Each run prints its state count and time. Every
+counterexample below except the three of the three-tile workload is a
+directed case in Model cases for the testbench.
 
 Message model
 -------------
@@ -37,6 +38,25 @@ data pipeline.
 In a second configuration tile 2 is tile 1's neighbour in another slot and
 there are three segments, one fewer than both tiles need. This is the
 segment exhaustion of DR1 in the design review at its smallest size.
+
+A third configuration has three tiles. Tile 1 and tile 3 share slot 0,
+tile 2 is the neighbour in slot 1, and the writer writes them in that order,
+so tile 3 starts only when tile 1's last release has freed the slot. Tile 2
+has two readers and the others one, tile 3 differs from tile 1 in layer, and
+there are four segments, so only the slot holds tile 3 back. This is the
+smallest workload in which a release held on one tile can hold up the
+release that another tile's window waits for. The software may release a
+tile before its close when a window requested earlier covers it, and with
+``EARLY_RELEASE`` false it releases only closed tiles.
+
+The release path takes one release at a time. Its check reads the slot's
+header. While a window accepted before the release (or with it) covers the
+release's tile and has not read it, a release that finds the tile closed,
+matching and with more than one reader takes effect at once, and any other
+release is held. A held release is checked again when a tile closes in its
+slot and when those windows have read the tile. With no such window the
+release takes effect as the check finds it, and a tile that is not resident
+stops the run as a bad release.
 
 Pipeline model
 --------------
@@ -77,12 +97,17 @@ each word and the staged word drains only in a cycle in which no window
 reads its bank. The close is requested when the staged word count reads 0,
 and it writes the header and chain word, marks the slot closed and advances
 the close count at the end of the cycle. The release path holds one release
-at a time. It waits while a window accepted before it or in its cycle covers
-its tile and has not issued its last data read, reads the header and chain
-in one cycle and writes back in the next, freeing the slot and both segments
-at zero. The release port is ready while the path is empty or writing back,
-which allows one release every two cycles with no bypass, because the next
-release reads after the write-back.
+at a time. It reads the header and chain in one cycle, noting whether a
+window accepted before the release or in its cycle covers the tile and has
+not issued its last data read. In the next cycle it checks the header and
+writes back, freeing the slot and both segments at zero. If such a window
+was noted, only a release that finds the tile closed, matching and with more
+than one reader writes back, and any other release is held. A held release
+leaves the header port free, and it reads again after a close in the slot
+(also a close in its check cycle) or once the noted windows have issued their
+last data reads. The release port is ready while the path is empty or
+writing back, which allows one release every two cycles with no bypass,
+because the next release reads after the write-back.
 
 A window accepted after a release does not ask for its lookup of the
 release's slot while that release is in the path, as the specification
@@ -135,10 +160,11 @@ Results
 
 Every constant that switches a rule is true in the specified design, and
 make also runs each one switched off, where the run must stop with the error
-named. The figures are from ``make model`` on the project machine, which
-takes about three minutes including compilation. Times are the
-verifier's own, rounded up to whole seconds. A run that stops at an error
-explores a number of states that varies with the thread schedule.
+named. The figures are from one ``make model`` run of the models at commit
+b01e2cd on the project machine, which took 4 min 33 s including
+compilation. Times are the verifier's own, rounded up to whole seconds. A
+run that stops at an error explores a number of states that varies with the
+thread schedule.
 
 .. list-table::
    :header-rows: 1
@@ -151,81 +177,102 @@ explores a number of states that varies with the thread schedule.
    * - ``protocol``
      -
      - no error
-     - 56,290
+     - 83,514
      - 1 s
    * - ``protocol_segments``
      - ``SHARED_SLOT=false SEGMENTS=3``
      - no error
-     - 106,984
-     - 1 s
+     - 169,776
+     - 3 s
    * - ``protocol_no_release_wake``
      - ``WAKE_ON_RELEASE=false``
      - no error
-     - 56,290
+     - 83,514
      - 1 s
    * - ``protocol_seen_by_check``
      - ``SEEN_BY_HOLD=false RELEASE_COUNTED=true``
      - no error
-     - 97,994
-     - 1 s
+     - 148,274
+     - 2 s
+   * - ``protocol_three_tiles``
+     - ``TILES=3 SHARED_SLOT=false SEGMENTS=4``
+     - no error
+     - 2,680,912
+     - 62 s
    * - ``pipeline``
      -
      - no error
-     - 83,310
-     - 34 s
+     - 128,890
+     - 41 s
    * - ``pipeline_seen_by_check``
      - ``SEEN_BY_HOLD=false RELEASE_COUNTED=true``
      - no error
-     - 96,578
-     - 40 s
+     - 152,046
+     - 50 s
    * - ``protocol_segment_rule``
      - ``SHARED_SLOT=false SEGMENTS=3 SEGMENT_RULE=false``
-     - deadlock, 234 deadlocked states, deadlock bit set in each
-     - 181,336
+     - deadlock, 222 deadlocked states, deadlock bit set in each
+     - 292,528
      - 1 s
+   * - ``protocol_release_order``
+     - ``TILES=3 SHARED_SLOT=false SEGMENTS=4 RELEASE_ORDER=false``
+     - deadlock, tile 2's last release ahead of tile 1's
+     - 554,545
+     - 2 s
+   * - ``protocol_release_at_once``
+     - ``TILES=3 SHARED_SLOT=false SEGMENTS=4 EARLY_RELEASE=false RELEASE_AT_ONCE=false``
+     - deadlock, tile 2's first release held behind its window
+     - 672,371
+     - 2 s
+   * - ``protocol_recheck_on_close``
+     - ``TILES=3 SHARED_SLOT=false SEGMENTS=4 RECHECK_ON_CLOSE=false``
+     - deadlock, release offered before tile 2's close stays held
+     - 1,149,947
+     - 4 s
    * - ``protocol_release_hold``, ``pipeline_release_hold``
      - ``RELEASE_HOLD=false``
      - window loses its tile (MC1)
-     - 5,529, 23,267
+     - 3,734, 23,607
      - 1 s
    * - ``protocol_release_seen``, ``pipeline_release_seen``
      - ``RELEASE_SEEN=false``
      - window proceeds on the older tile (MC2)
-     - 9,462, 47,884
+     - 13,694, 76,565
      - 1 s
    * - ``pipeline_same_cycle_before``
      - ``SAME_CYCLE_BEFORE=false``
      - bad release (MC3)
-     - 1,477
+     - 1,380
      - 1 s
    * - ``protocol_wake_on_release``
      - ``SEEN_BY_HOLD=false RELEASE_COUNTED=true WAKE_ON_RELEASE=false``
      - waiting window never woken (MC4)
-     - 12,686
+     - 20,322
      - 1 s
    * - ``protocol_release_counted``, ``pipeline_release_counted``
      - ``SEEN_BY_HOLD=false``
      - waiting window never woken (MC4)
-     - 13,710, 56,468
-     - 1 s
+     - 20,966, 83,721
+     - 2 s
    * - ``protocol_close_sample``, ``pipeline_close_sample``
      - ``CLOSE_SAMPLE=false``
      - close missed (MC5)
-     - 7,742, 12,047
+     - 12,418, 19,615
      - 1 s
    * - ``pipeline_close_after_drain``
      - ``CLOSE_AFTER_DRAIN=false``
      - slot closed with a word staged (MC6)
-     - 3,835
+     - 5,307
      - 1 s
    * - ``pipeline_layer_compare``
      - ``LAYER_COMPARE=false``
      - layer 2 window proceeds on the layer 0 tile (MC7)
-     - 40,395
+     - 63,633
      - 1 s
 
-Most of the pipeline model's time goes to rumur's liveness pass, which is
-single-threaded. The search itself takes about 2 s.
+Most of the time of the pipeline runs and of ``protocol_three_tiles`` goes
+to rumur's liveness pass, which is single-threaded. The searches themselves
+take about 2 s and 10 s.
 
 Counterexamples and fixes
 -------------------------
@@ -233,8 +280,9 @@ Counterexamples and fixes
 - With the plan's release, which took effect at its read-modify-write, a
   window accepted before the release passes its header check and the tile is
   freed after its mask read but before its data read (pipeline: window in
-  cycle 0, release in cycle 1, tile freed at the end of cycle 3). Fix: the release is
-  held until earlier windows on its tile have issued their last data read.
+  cycle 0, release in cycle 1, tile freed at the end of cycle 3). Fix: a
+  release that frees its tile is held until earlier windows on it have issued
+  their last data read.
 - Once the release is held, a window for the next image's tile, accepted
   after the older tile's last release, finds the older tile closed with equal
   coordinates and proceeds on it. Fix: a window accepted after a release
@@ -260,6 +308,22 @@ Counterexamples and fixes
   requested before tile 1's releases. Tile 2 stalls at its second segment,
   its windows wait, its release holds the release path, and tile 1's
   releases cannot enter it (DR1).
+- With every release held while an earlier window covers its tile, the
+  three-tile workload hangs even when tiles are released only once closed.
+  A window on tile 3 and then one on tile 2 are requested, and tiles 1 and 2
+  close. The first release of tile 2 is held, because the window on tile 2
+  has made its mask read but its data read waits in order behind the window
+  on tile 3. That window waits for tile 3, tile 3 waits for tile 1's slot,
+  and tile 1's release cannot enter the path. Fix: a release that finds its
+  tile closed, matching and with more than one reader takes effect at once.
+- The same two windows, with the first release of tile 2 requested before
+  tile 2 is written, hang when a held release is checked again only after
+  the windows' reads. The check finds the slot still being written, and the
+  release stays held after tile 2 closes. Fix: a held release is checked
+  again when a tile closes in its slot.
+- With tile 2's last release requested ahead of tile 1's, the same chain
+  forms around a release that frees its tile and must wait. The reading
+  layer must avoid this order (see the rules below).
 
 Rules the models needed
 -----------------------
@@ -275,6 +339,12 @@ The specification does not yet state these, and we propose them as rules.
 - **Windows of one slot.** No window is requested for a tile after a window
   for a later tile of the same slot. This is the form of the first rule for
   the reading layer that the models check.
+- **Order of last releases.** A release that frees its tile waits for the
+  windows before it, and those read in order behind every older window. The
+  reading layer therefore requests a tile's last release only after the last
+  release of any tile whose slot the tile of a window in flight is waiting
+  to take. Releases that leave a reader need no such order
+  (``protocol_release_order``).
 - **Segment rule as checked.** A window for tile t is requested only when
   the tiles written up to t, less those whose last release has already been
   requested, fit in the segments. This implies the rule in the
@@ -282,12 +352,14 @@ The specification does not yet state these, and we propose them as rules.
 - **Deadlock bit.** STATUS.DEADLOCK reads 1 when the writer waits for a
   segment with no free in progress, the oldest window in flight waits on a
   tile with its close count equal to its sample, and the release path is
-  empty or held. In 126 of the 234 deadlocked states of the segment rule run
+  empty or held. In 114 of the 222 deadlocked states of the segment rule run
   a younger window has its tile and waits only for the in-order data
   pipeline, or holds its lookup behind the held release, so the bit as
-  specified (every window in flight waits on a tile) stays 0 there. The proposed bit is set in all 234 and never rises in the
-  legal runs, where the specified one also rises for a cycle or two while a
-  wake or a free is on its way.
+  specified (every window in flight waits on a tile) stays 0 there. The
+  proposed bit is set in all 222 and never rises in the legal runs, where the
+  specified one also rises for a cycle or two while a wake or a free is on
+  its way. In the hangs of the three-tile runs the writer waits for a slot
+  and not for a segment, so neither bit is set.
 - **Earlier windows of a release.** The mark that ties a window slot to a
   held release is cleared when the window issues its last data read of the
   release's tile, so that a reused window slot never holds or passes the
@@ -317,6 +389,17 @@ What the models leave out
 - Only one slot is modelled in the pipeline model. The second header bank,
   the allocator's next-free register (a freed segment can be granted in the
   next cycle) and the half-full priority of write words are left out.
+- A hang of the release rule needs a release held on one tile and a window
+  that waits for another slot, so only the message model's three-tile
+  workload shows one. The pipeline model checks the release path's cycles
+  (the hold, the read after a close, also in the check cycle, and the
+  write-back at once). With ``RELEASE_AT_ONCE`` or ``RECHECK_ON_CLOSE``
+  false its search finds no deadlock, and the run fails only on the switched
+  rule's cover left unhit, so its liveness pass does not run. Make does not
+  run those two forms.
+- The three-tile workload has fixed reader counts (1, 2 and 1), tile 3 of
+  another layer than tile 1, and no segment stall. With the reader counts
+  and the layer left free the run does not finish within 300 s.
 - Configuration writes, the clear command, resets and the AHB side are not
   modelled. Per-layer stripe settings change which tiles share a slot but not
   the protocol, since tile 2 already differs in layer from tile 1.
