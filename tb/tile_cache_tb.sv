@@ -213,6 +213,16 @@ module tile_cache_tb;
   longint  reset_low_cycle;
   longint  ready_cycle;
   bit [2:0] ready_seen;
+  longint  rise_cycle [3];           // first cycle with wr_ready, rq_ready, rl_ready high
+  longint  first_window_cycle;
+
+  // WRITER SEGMENT GATE
+  // Tiles of a streamed layer count from their push until their last release has taken effect.
+  int      gate_segments;
+  int      gate_tile_segments [int];
+  int      gate_releases_left [int];
+  int      path_key;                 // tile of the release in the path, -1 for none
+  bit      path_last;
 
   // OUTPUT PROTOCOL STATE
   bit      hd_stalled;
@@ -247,6 +257,10 @@ module tile_cache_tb;
     request_queue.delete();
     release_queue.delete();
     hd_stalled = 0;
+    gate_segments = 0;
+    gate_tile_segments.delete();
+    gate_releases_left.delete();
+    path_key = -1;
     wr_valid <= 0;
     rq_valid <= 0;
     rl_valid <= 0;
@@ -276,11 +290,21 @@ module tile_cache_tb;
       reset_low_cycle = cycle;
       ready_cycle = -1;
       ready_seen = 0;
+      rise_cycle = '{-1, -1, -1};
+      first_window_cycle = -1;
     end
-    else if (ready_cycle < 0) begin
-      ready_seen |= {wr_ready === 1'b1, rq_ready === 1'b1, rl_ready === 1'b1};
-      if (&ready_seen)
-        ready_cycle = cycle;
+    else begin
+      if (ready_cycle < 0) begin
+        ready_seen |= {wr_ready === 1'b1, rq_ready === 1'b1, rl_ready === 1'b1};
+        if (&ready_seen)
+          ready_cycle = cycle;
+      end
+      if (rise_cycle[0] < 0 && wr_ready === 1'b1)
+        rise_cycle[0] = cycle;
+      if (rise_cycle[1] < 0 && rq_ready === 1'b1)
+        rise_cycle[1] = cycle;
+      if (rise_cycle[2] < 0 && rl_ready === 1'b1)
+        rise_cycle[2] = cycle;
     end
 
     // UNKNOWN OUTPUTS
@@ -331,12 +355,30 @@ module tile_cache_tb;
       last_window = window;
       windows_accepted++;
       last_rq_cycle = cycle;
+      if (first_window_cycle < 0)
+        first_window_cycle = cycle;
     end
 
     // RELEASE
+    // The port is ready again only once the release in the path has taken effect.
+    if (rl_ready === 1'b1 && path_key >= 0) begin
+      if (path_last && gate_tile_segments.exists(path_key)) begin
+        gate_segments -= gate_tile_segments[path_key];
+        gate_tile_segments.delete(path_key);
+        gate_releases_left.delete(path_key);
+      end
+      path_key = -1;
+    end
     if (rl_valid && rl_ready) begin
+      int key;
       if (!rst_n)
         fail("release taken during rst_n");
+      key = tile_key(rl_layer, rl_tile_x, rl_tile_y);
+      if (gate_releases_left.exists(key) && gate_releases_left[key] > 0) begin
+        gate_releases_left[key]--;
+        path_key = key;
+        path_last = gate_releases_left[key] == 0;
+      end
       model.accept_release(rl_layer, rl_tile_x, rl_tile_y, cycle, SETTLE_CYCLES);
       if (release_queue.size() != 0)
         void'(release_queue.pop_front());
@@ -438,6 +480,132 @@ module tile_cache_tb;
     -> monitor_done;
   end
 
+  // BRIDGE HELD FIELDS
+  // The only hierarchical names of the bench are here. Each half of the register bridge holds fields that the
+  // other half loads after its synchronizer has seen the toggle. Every field is timestamped at each change, and
+  // at a capture edge of the loading half every field it loads must be older than the first sampling of the
+  // toggle change by the synchronizer's first stage. A capture is an edge 2 or 3 edges after that sampling at
+  // which the capture registers take the values the fields held before the edge. Zero-delay simulation shows a
+  // field cleared under a capture as a whole cleared value, so the timestamps stand in for the bit spread.
+  localparam int REQUEST_FIELDS = 4;         // request_toggle, request_address, request_write, request_wdata
+  localparam int RESPONSE_FIELDS = 3;        // acknowledge_toggle, response_rdata, response_error
+
+  bit          bridge_armed;
+  longint      clk_high_edges;                // clk edges since rst_n was last seen low
+
+  typedef struct {
+    logic [31:0] value [4];
+    logic [31:0] previous [4];
+    realtime     changed [4];
+    logic        stage1;
+    bit          open;
+    int          edges;
+    realtime     sampled;
+  } crossing_t;
+
+  crossing_t   request_crossing;
+  crossing_t   response_crossing;
+  string       request_names [4] = '{"request_toggle", "request_address", "request_write", "request_wdata"};
+  string       response_names [4] = '{"acknowledge_toggle", "response_rdata", "response_error", ""};
+
+  function automatic void crossing_fields(ref crossing_t crossing, input int count, input logic [31:0] now [4], input realtime at);
+    for (int f = 0; f < count; f++)
+      if (now[f] !== crossing.value[f]) begin
+        crossing.previous[f] = crossing.value[f];
+        crossing.value[f] = now[f];
+        crossing.changed[f] = at;
+      end
+  endfunction
+
+  function automatic logic [31:0] value_before(const ref crossing_t crossing, input int f, input realtime at);
+    return crossing.changed[f] == at ? crossing.previous[f] : crossing.value[f];
+  endfunction
+
+  // Returns a message when a capture at this loading edge takes a field that changed after the sampling
+  function automatic string crossing_edge(ref crossing_t crossing, input int count, input string names [4],
+                                          input logic stage1, input logic [31:0] capture [4], input realtime at,
+                                          input bit can_load);
+    string message;
+    logic [31:0] toggle;
+    message = "";
+    toggle = value_before(crossing, 0, at);
+    if (crossing.open) begin
+      bit captured;
+      crossing.edges++;
+      captured = can_load && crossing.edges >= 2;
+      for (int f = 1; f < count; f++)
+        if (capture[f] !== value_before(crossing, f, at))
+          captured = 0;
+      if (captured) begin
+        for (int f = 0; f < count; f++)
+          if (crossing.changed[f] >= crossing.sampled) begin
+            if (message != "")
+              message = {message, ", "};
+            message = {message, $sformatf("%s at %0.3f ns", names[f], crossing.changed[f])};
+          end
+        if (message != "")
+          message = $sformatf("bridge held fields changed after the loading half first sampled the toggle at %0.3f ns and captured at %0.3f ns: %s",
+                              crossing.sampled, at, message);
+        crossing.open = 0;
+      end
+      else if (crossing.edges >= 3)
+        crossing.open = 0;
+    end
+    if (!crossing.open && can_load && stage1 !== crossing.stage1 && stage1 === toggle[0]) begin
+      crossing.open = 1;
+      crossing.edges = 0;
+      crossing.sampled = at;
+    end
+    crossing.stage1 = stage1;
+    return message;
+  endfunction
+
+  task automatic bridge_fields(realtime at);
+    logic [31:0] request_now [4];
+    logic [31:0] response_now [4];
+    request_now = '{32'(dut.u_ahb_bridge.u_ahb_slave.request_toggle), 32'(dut.u_ahb_bridge.u_ahb_slave.request_address),
+                    32'(dut.u_ahb_bridge.u_ahb_slave.request_write), dut.u_ahb_bridge.u_ahb_slave.request_wdata};
+    response_now = '{32'(dut.u_ahb_bridge.u_bridge_target.acknowledge_toggle), dut.u_ahb_bridge.u_bridge_target.response_rdata,
+                     32'(dut.u_ahb_bridge.u_bridge_target.response_error), 32'd0};
+    crossing_fields(request_crossing, REQUEST_FIELDS, request_now, at);
+    crossing_fields(response_crossing, RESPONSE_FIELDS, response_now, at);
+  endtask
+
+  // The clk half is in reset from the first clk edge with rst_n low until two edges after its rise.
+  always @(posedge clk) begin
+    realtime at;
+    string message;
+    logic [31:0] command [4];
+    at = $realtime;
+    clk_high_edges = rst_n ? clk_high_edges + 1 : 0;
+    #(0.001);
+    bridge_fields(at);
+    command = '{32'd0, 32'(dut.u_ahb_bridge.u_bridge_target.reg_addr), 32'(dut.u_ahb_bridge.u_bridge_target.reg_write),
+                dut.u_ahb_bridge.u_bridge_target.reg_wdata};
+    message = crossing_edge(request_crossing, REQUEST_FIELDS, request_names,
+                            dut.u_ahb_bridge.u_bridge_target.u_request_sync.stage1, command, at, clk_high_edges > 2);
+    if (bridge_armed && message != "")
+      fail(message);
+  end
+
+  always @(posedge hclk) begin
+    realtime at;
+    string message;
+    logic [31:0] answer [4];
+    at = $realtime;
+    #(0.001);
+    bridge_fields(at);
+    answer = '{32'd0, dut.u_ahb_bridge.u_ahb_slave.hrdata_q, 32'(dut.u_ahb_bridge.u_ahb_slave.answer_error), 32'd0};
+    message = crossing_edge(response_crossing, RESPONSE_FIELDS, response_names,
+                            dut.u_ahb_bridge.u_ahb_slave.u_acknowledge_sync.stage1, answer, at, 1'b1);
+    if (bridge_armed && message != "")
+      fail(message);
+  end
+
+  always @(posedge rst_n)
+    if (checks_armed)
+      bridge_armed = 1;
+
   function automatic void queue_releases(window_record window);
     int layers [$];
     int xs [$];
@@ -484,6 +652,7 @@ module tile_cache_tb;
   int         fabric_left;
   int         fabric_reset_edges;
   int         bridge_accesses;
+  longint     hclk_count;
 
   function automatic void ahb_drive_address(int index);
     if (index < ahb_items.size()) begin
@@ -539,6 +708,7 @@ module tile_cache_tb;
     end
 
     // SEQUENCE IN PROGRESS
+    hclk_count++;
     ahb_edges++;
     if (ahb_busy) begin
       if (!ahb_hresetn) begin
@@ -882,6 +1052,34 @@ module tile_cache_tb;
       end
     endtask
 
+    // Fails when no handshake on any stream has happened for the given number of cycles
+    task automatic check_moving(string what, ref longint progress, ref int idle, input int limit);
+      int status;
+      if (wr_beats + hd_beats + windows_accepted + releases_accepted != progress) begin
+        progress = wr_beats + hd_beats + windows_accepted + releases_accepted;
+        idle = 0;
+      end
+      else begin
+        idle++;
+        if (idle >= limit) begin
+          reg_read(REG_STATUS, status);
+          fail($sformatf("%s: no transfer for %0d cycles, STATUS %h, %0d segments counted at the writer: %s",
+                         what, limit, status, gate_segments, pending_summary()));
+        end
+      end
+    endtask
+
+    task automatic wait_moving(string what, int limit = 2000);
+      longint progress;
+      int idle;
+      progress = -1;
+      idle = 0;
+      while (!drained()) begin
+        step();
+        check_moving(what, progress, idle, limit);
+      end
+    endtask
+
     // Polls STATUS until no tile, window or release is in flight, then holds the counters to the model
     task automatic wait_idle(string what);
       int status;
@@ -1134,6 +1332,69 @@ module tile_cache_tb;
 
     task automatic push_plan(plan_t window, bit release_after = 1, bit measured = 0);
       push_window(window.layer, window.x, window.y, window.width, window.height, release_after, measured);
+    endtask
+
+    // STREAMED LAYER
+    // The windows go out in the order of the plan, each followed by the releases of the tiles it covers, so the
+    // windows never wait for the releases of earlier windows. The writer sends the covered tiles in the order
+    // of their first window and starts a tile only while the counted tiles stay within 256 segments.
+    task automatic stream_layer(int layer, plan_t plans [$], bit dense, string what);
+      int readers [int];
+      int keys [$];
+      longint base;
+      longint progress;
+      int idle;
+      int next_tile;
+      bit have_data;
+      tile_data_t data;
+      base = windows_accepted;
+      foreach (plans[i]) begin
+        int txs [$];
+        int tys [$];
+        push_plan(plans[i], 0);
+        covered_tiles(plans[i].x, plans[i].y, plans[i].width, plans[i].height,
+                      model.map_width[layer], model.map_height[layer], txs, tys);
+        foreach (txs[j]) begin
+          int key;
+          key = tile_key(layer, txs[j], tys[j]);
+          push_release(layer, txs[j], tys[j], base + i + 1);
+          if (readers.exists(key))
+            readers[key]++;
+          else begin
+            readers[key] = 1;
+            keys.push_back(key);
+          end
+        end
+      end
+      foreach (keys[i])
+        gate_releases_left[keys[i]] = readers[keys[i]];
+
+      next_tile = 0;
+      have_data = 0;
+      progress = -1;
+      idle = 0;
+      while (next_tile < keys.size() || !drained()) begin
+        if (next_tile < keys.size() && write_queue.size() < 16) begin
+          int key;
+          key = keys[next_tile];
+          if (!have_data) begin
+            make_tile(dense ? KIND_DENSE : pick_kind(), data);
+            have_data = 1;
+          end
+          if (gate_segments + tile_segments(data) <= SEGMENTS) begin
+            push_tile_data(layer, key & 511, (key >> 9) & 511, readers[key], data);
+            gate_tile_segments[key] = tile_segments(data);
+            gate_segments += tile_segments(data);
+            next_tile++;
+            have_data = 0;
+          end
+        end
+        step();
+        check_moving(what, progress, idle, 2000);
+      end
+      wait_idle(what);
+      if (gate_segments != 0)
+        fail($sformatf("%s: writer gate still counts %0d segments", what, gate_segments));
     endtask
 
     // TEST: WORKLOAD
@@ -1830,7 +2091,7 @@ module tile_cache_tb;
       tile_data_t data;
       int status;
       int resident;
-      start_default(60000);
+      start_default(100000);
       configure_layer(0, 32, 96, 3);
       configure_layer(1, 32, 96, 3);
       configure_layer(3, 32, 96, 3);
@@ -1957,6 +2218,20 @@ module tile_cache_tb;
         push_tile_data(0, 2, 9, 1, data, split, 16 - split);
         wait_idle("release of a tile still being written");
       end
+
+      working_set_example();
+    endtask
+
+    // The 3x3 layer of 16 x 12 tiles at b = 4 with no zero byte, one 6x6 window per tile in raster order,
+    // each followed by the releases of the tiles it covers, and the writer held within 256 segments
+    task automatic working_set_example();
+      plan_t plans [$];
+      configure_layer(0, 64, 48, 4);
+      set_traffic(0, 0, 0, 100);
+      for (int ty = 0; ty < 12; ty++)
+        for (int tx = 0; tx < 16; tx++)
+          plans.push_back(plan(0, 4 * tx - 1, 4 * ty - 1, 6, 6));
+      stream_layer(0, plans, 1, "3x3 working set of 16 x 12 dense tiles at b = 4");
     endtask
 
     // TEST: RESETS
@@ -1969,10 +2244,27 @@ module tile_cache_tb;
       push_release(3, 100, 100);
     endtask
 
+    // The three ready outputs rise after one clk edge, and the window that first_cycle_traffic offers during
+    // the reset is taken in that cycle.
+    task automatic check_ready_rise(string what);
+      int waited;
+      waited = 0;
+      while ((rise_cycle[0] < 0 || rise_cycle[1] < 0 || rise_cycle[2] < 0 || first_window_cycle < 0) && waited < 40) begin
+        step();
+        waited++;
+      end
+      if (rise_cycle[0] != rise_cycle[1] || rise_cycle[1] != rise_cycle[2] || first_window_cycle != rise_cycle[1]
+          || rise_cycle[0] < 0)
+        fail($sformatf("%s: wr_ready, rq_ready and rl_ready first high %0d, %0d and %0d clk edges after rst_n, window offered from the first cycle taken at edge %0d",
+                       what, rise_cycle[0] - reset_low_cycle, rise_cycle[1] - reset_low_cycle,
+                       rise_cycle[2] - reset_low_cycle, first_window_cycle - reset_low_cycle));
+    endtask
+
     task automatic after_main_reset(string what);
       int data;
       int attempts;
       bit error;
+      check_ready_rise(what);
       attempts = 0;
       error = 1;
       while (error) begin
@@ -2004,7 +2296,7 @@ module tile_cache_tb;
     task automatic test_resets();
       int data;
       bit error;
-      start_run(120000);
+      start_run(400000);
       checks_armed = 0;
 
       // BOTH AT MINIMUM LENGTH FROM POWER-UP
@@ -2065,8 +2357,172 @@ module tile_cache_tb;
         check_all_registers("configuration kept through a fabric reset");
       end
 
+      ready_phase_sweep();
       test_mode_reset();
       bridge_sweep();
+      bridge_race_sweep();
+      first_access_sweep();
+    endtask
+
+    // A main reset of 10 ns and more removed at eight phases of clk, with a transfer offered on each stream
+    task automatic ready_phase_sweep();
+      for (int phase = 0; phase < 8; phase++) begin
+        step(pick(20, 60));
+        fork
+          begin
+            #(phase * period_ns / 8.0);
+            main_reset(10.0 + 1.3 * phase);
+          end
+          begin
+            #(0.5 + phase * period_ns / 8.0);
+            first_cycle_traffic();
+          end
+        join
+        after_main_reset($sformatf("main reset of %0.1f ns at phase %0d of 8", 10.0 + 1.3 * phase, phase));
+      end
+    endtask
+
+    // Waits for an hclk edge, then for the edge before one whose count is phase modulo 3. At the rated
+    // clocks the three counts are the three positions of hclk against clk.
+    task automatic align_hclk(int phase);
+      @(posedge hclk);
+      while ((hclk_count + 1) % 3 != phase)
+        @(posedge hclk);
+    endtask
+
+    // Retries until the AHB slave no longer answers ERROR after a main reset
+    task automatic bridge_recovered(string what);
+      int data;
+      int rounds;
+      bit error;
+      rounds = 0;
+      error = 1;
+      while (error) begin
+        ahb_single(0, REG_ID, 0, 2, data, error);
+        rounds++;
+        if (rounds > 20)
+          fail({what, ": AHB keeps answering ERROR after rst_n"});
+      end
+      if (data != ID_VALUE)
+        fail($sformatf("%s: ID reads %h", what, data));
+    endtask
+
+    // BRIDGE RESET RACES
+    // The bus reset alone at edges 1 to 6 of a LAYER_SIZE[3] write, which issues its request at edge 2, at each
+    // phase of hclk against clk, and the main reset alone in steps of 0.25 ns from
+    // edge 3 to edge 7 of an ID read, which holds its acknowledge's crossing. Each write must be applied whole
+    // or not at all and each read must return ID or ERROR, and the held-field check watches every capture.
+    task automatic bridge_race_sweep();
+      int data;
+      bit error;
+      int cases;
+      cases = 0;
+      for (int phase = 0; phase < 3; phase++)
+        for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+          int kept;
+          int value;
+          kept = model.register_idle_value(REG_LAYER_SIZE + 12);
+          value = 32'h0006_0000 + 16 * phase + edge_index;
+          align_hclk(phase);
+          ahb_items.delete();
+          ahb_items.push_back(ahb_item(1, REG_LAYER_SIZE + 12, value));
+          ahb_reset_edge = edge_index;
+          ahb_reset_main = 0;
+          ahb_go();
+          ahb_single(0, REG_ID, 0, 2, data, error, 1);
+          if (error || data != ID_VALUE)
+            fail($sformatf("read in the first cycle after ahb_hresetn at edge %0d: %h, error %0b", edge_index, data, error));
+          reg_read(REG_LAYER_SIZE + 12, data);
+          if (data != value && data != kept)
+            fail($sformatf("write cut by ahb_hresetn at edge %0d, phase %0d, left LAYER_SIZE[3] at %h", edge_index, phase, data));
+          model.map_width[3] = data & 12'hFFF;
+          model.map_height[3] = data >> 16;
+          cases++;
+        end
+      for (int edge_index = 3; edge_index <= 7; edge_index++)
+        for (int delay = 0; delay < 10; delay++) begin
+          ahb_items.delete();
+          ahb_items.push_back(ahb_item(0, REG_ID));
+          ahb_reset_edge = edge_index;
+          ahb_reset_main = 1;
+          fork
+            ahb_go();
+            begin
+              @(main_reset_event);
+              #(0.25 * delay);
+              main_reset(10.0);
+            end
+          join
+          if (!ahb_items[0].error && ahb_items[0].rdata != ID_VALUE)
+            fail($sformatf("read cut by rst_n %0.2f ns after edge %0d returned %h with OKAY", 0.1 + 0.25 * delay,
+                           edge_index, ahb_items[0].rdata));
+          bridge_recovered("read cut by rst_n");
+          cases++;
+        end
+      wait_idle("bridge reset races");
+      $display("bridge races: %0d resets", cases);
+    endtask
+
+    // FIRST ACCESS AFTER A RESET
+    // An ID read whose address phase starts k hclk edges after the edge that removes ahb_hresetn, or k edges
+    // after the first hclk edge after rst_n rises, for k = 0 to 10 and three phases of the reset. IDLE transfers
+    // fill the k cycles. The figures are the longest data phase of that read after each kind of reset, in hclk
+    // cycles, and the last hclk edge, counted from the rise of rst_n, at which a read can start and get ERROR.
+    task automatic first_access_sweep();
+      int longest [3];
+      int last_error;
+      longest = '{0, 0, 0};
+      last_error = -1;
+      for (int kind = 0; kind < 3; kind++)
+        for (int phase = 0; phase < 3; phase++)
+          for (int k = 0; k <= 10; k++) begin
+            int length;
+            step(pick(10, 30));
+            ahb_items.delete();
+            repeat (k)
+              ahb_items.push_back(ahb_item(0, REG_ID, 0, 2, HTRANS_IDLE));
+            ahb_items.push_back(ahb_item(0, REG_ID));
+            case (kind)
+              0: begin
+                @(posedge hclk);
+                #(0.2 + 0.8 * phase);
+                main_reset(10.0);
+                ahb_go();
+              end
+              1: begin
+                repeat (phase) @(posedge hclk);
+                fork
+                  fabric_reset(4);
+                  ahb_go(1);
+                join
+              end
+              default: begin
+                @(posedge hclk);
+                #(0.2 + 0.8 * phase);
+                fork
+                  main_reset(10.0);
+                  fabric_reset(4);
+                  ahb_go(1);
+                join
+              end
+            endcase
+            if (ahb_aborted || !ahb_items[k].done)
+              fail($sformatf("first access %0d edges after reset kind %0d was not completed", k, kind));
+            if (!ahb_items[k].error && ahb_items[k].rdata != ID_VALUE)
+              fail($sformatf("first access %0d edges after reset kind %0d: ID reads %h", k, kind, ahb_items[k].rdata));
+            length = ahb_items[k].waits + 1;
+            if (length > longest[kind])
+              longest[kind] = length;
+            if (kind == 0 && ahb_items[k].error && k + 1 > last_error)
+              last_error = k + 1;
+            if (kind != 1)
+              bridge_recovered("first access after a main reset");
+          end
+      wait_idle("first access after a reset");
+      $display("FIGURE ahb_first_access_rst_n_hclk %0d", longest[0]);
+      $display("FIGURE ahb_first_access_hresetn_hclk %0d", longest[1]);
+      $display("FIGURE ahb_first_access_both_hclk %0d", longest[2]);
+      $display("FIGURE ahb_error_last_edge_after_rst_n %0d", last_error);
     endtask
 
     // A main reset in mid-traffic with test_mode high. The bypass removes the two stages of the
@@ -2329,6 +2785,44 @@ module tile_cache_tb;
       wait_idle("busy layers drained");
       configure_layer(0, 40, 8, 2);
       configure_layer(1, 8, 40, 4);
+
+      data_phase_in_traffic();
+    endtask
+
+    // DATA PHASE IN TRAFFIC
+    // Single and back-to-back register accesses while every stream is busy. Prints the longest data phase
+    // in hclk cycles, from the edge that ends the address phase to the edge with HREADYOUT high.
+    task automatic data_phase_in_traffic();
+      int longest;
+      int addresses [5];
+      longest = 0;
+      addresses = '{REG_ID, REG_STATUS, REG_FREE_SEGMENTS, REG_RESIDENT, REG_LAYER_STRIPE + 12};
+      configure_layer(0, 32, 32, 3);
+      configure_layer(1, 24, 40, 2);
+      set_traffic(10, 10, 10, 70);
+      for (int round = 0; round < 6; round++) begin
+        background_traffic(30);
+        for (int i = 0; i < 20; i++) begin
+          ahb_items.delete();
+          repeat (round % 2 ? pick(2, 5) : 1) begin
+            if (chance(25))
+              ahb_items.push_back(ahb_item(1, REG_LAYER_STRIPE + 12, 3));
+            else
+              ahb_items.push_back(ahb_item(0, addresses[pick(0, 4)]));
+          end
+          ahb_go();
+          foreach (ahb_items[n]) begin
+            if (ahb_items[n].error)
+              fail($sformatf("register access in traffic to %h ended with ERROR", ahb_items[n].address));
+            if (ahb_items[n].address == REG_ID && !ahb_items[n].write && ahb_items[n].rdata != ID_VALUE)
+              fail($sformatf("ID read in traffic returned %h", ahb_items[n].rdata));
+            if (ahb_items[n].waits + 1 > longest)
+              longest = ahb_items[n].waits + 1;
+          end
+        end
+        wait_idle("register accesses in traffic");
+      end
+      $display("FIGURE ahb_data_phase_hclk %0d", longest);
     endtask
 
     // TEST: LAYERS
@@ -2406,7 +2900,7 @@ module tile_cache_tb;
 
     // TEST: ORDERING
     task automatic test_ordering();
-      start_default(60000);
+      start_default(80000);
       configure_layer(0, 32, 96, 3);
       configure_layer(2, 32, 96, 3);
       set_traffic(0, 0, 0, 100);
@@ -2518,6 +3012,58 @@ module tile_cache_tb;
         push_tile(0, 3, b_row, 1, KIND_DENSE);
         wait_idle("release of a tile that the oldest window has read");
       end
+
+      releases_ahead_of_windows();
+    endtask
+
+    // RELEASES THAT FREE NOTHING BEHIND WINDOWS
+    // Layer 0 is 64 x 64 pixels at b = 3, so U = (0, 0) and V = (8, 0) share slot 0 and T = (0, 1) is in slot 8.
+    // The releases follow the last window at the port's own rate, as from a reading layer whose release
+    // port lags its request port. A release that leaves a reader must not wait for W2, which waits for U,
+    // which waits for the slot that V's release frees.
+    task automatic releases_ahead_of_windows();
+      longint base;
+      longint releases_before;
+      configure_layer(0, 64, 64, 3);
+      set_traffic(0, 0, 0, 100);
+
+      // T RESIDENT WITH TWO READERS
+      push_tile(0, 0, 1, 2, KIND_MIXED);
+      push_tile(0, 8, 0, 1, KIND_MIXED);
+      wait_idle("T and V before the releases ahead of W2");
+      push_tile(0, 0, 0, 1, KIND_DENSE);
+      step(30);
+      if (write_queue.size() < 8)
+        fail($sformatf("U written while V holds slot 0: %0d beats left", write_queue.size()));
+      base = windows_accepted;
+      push_window(0, 0, 4, 1, 1, 0);
+      push_window(0, 32, 0, 1, 1, 0);
+      push_window(0, 0, 3, 1, 2, 0);
+      push_release(0, 0, 1, base + 3);
+      push_release(0, 8, 0, base + 3);
+      push_release(0, 0, 1, base + 3);
+      push_release(0, 0, 0, base + 3);
+      wait_moving("releases of T, V, T and U offered from the cycle after W2");
+      case_end("releases of T, V, T and U after W2");
+
+      // T NOT YET WRITTEN
+      push_tile(0, 8, 0, 1, KIND_MIXED);
+      wait_idle("V before the release of a tile not yet written");
+      base = windows_accepted;
+      releases_before = releases_accepted;
+      push_window(0, 32, 0, 1, 1, 0);
+      push_window(0, 0, 0, 1, 1, 0);
+      push_window(0, 0, 4, 1, 1, 0);
+      push_release(0, 0, 1, base + 3);
+      push_release(0, 8, 0, base + 3);
+      push_release(0, 0, 1, base + 3);
+      push_release(0, 0, 0, base + 3);
+      while (releases_accepted == releases_before)
+        step();
+      push_tile(0, 0, 1, 2, KIND_MIXED);
+      push_tile(0, 0, 0, 1, KIND_DENSE);
+      wait_moving("release of T before its first beat, then V, T and U");
+      case_end("release of T before its first beat, then V, T and U");
     endtask
 
     // MODEL CASES
@@ -2728,10 +3274,50 @@ module tile_cache_tb;
       end
     endtask
 
+    // Random windows on a layer whose slots several tiles share. A slot serves one tile at a time, so once a
+    // window covers the newer tile of a slot no later window covers the older one.
+    function automatic void slot_phase_plans(int layer, int count, ref plan_t plans [$]);
+      int slot_key [int];
+      bit closed [int];
+      int readers [int];
+      int attempts;
+      attempts = 0;
+      while (plans.size() < count && attempts < 50 * count) begin
+        plan_t candidate;
+        int txs [$];
+        int tys [$];
+        bit fits;
+        attempts++;
+        candidate = random_plan(layer, 2);
+        covered_tiles(candidate.x, candidate.y, candidate.width, candidate.height,
+                      model.map_width[layer], model.map_height[layer], txs, tys);
+        fits = 1;
+        foreach (txs[i]) begin
+          int key;
+          key = tile_key(layer, txs[i], tys[i]);
+          if (closed.exists(key) || (readers.exists(key) && readers[key] >= 15))
+            fits = 0;
+        end
+        if (fits) begin
+          foreach (txs[i]) begin
+            int key;
+            int slot;
+            key = tile_key(layer, txs[i], tys[i]);
+            slot = model.slot_of(layer, txs[i], tys[i]);
+            if (slot_key.exists(slot) && slot_key[slot] != key)
+              closed[slot_key[slot]] = 1;
+            slot_key[slot] = key;
+            readers[key] = readers.exists(key) ? readers[key] + 1 : 1;
+          end
+          plans.push_back(candidate);
+        end
+      end
+    endfunction
+
     // TEST: RANDOM
     task automatic test_random();
       plan_t plans [$];
-      start_default(120000);
+      start_default(400000);
       for (int round = 0; round < 6; round++) begin
         int layers;
         for (int n = 0; n < 4; n++)
@@ -2757,6 +3343,33 @@ module tile_cache_tb;
           wait_idle("random clear");
         end
       end
+
+      // STREAMED ROUNDS
+      // A layer on which tiles share slots, across columns or rows, at most 48 tiles so that the segments
+      // always suffice. The release port runs slower than the request port.
+      for (int round = 0; round < 4; round++) begin
+        int stripe;
+        int layer;
+        int tiles_x;
+        int tiles_y;
+        plan_t stream_plans [$];
+        stripe = pick(2, 4);
+        layer = pick(0, 3);
+        if (chance(50)) begin
+          tiles_x = (1 << stripe) + pick(1, 4);
+          tiles_y = pick(1, 48 / tiles_x);
+        end
+        else begin
+          tiles_y = (1 << (7 - stripe)) + pick(1, 4);
+          tiles_x = pick(1, 48 / tiles_y);
+        end
+        configure_layer(layer, 4 * tiles_x - pick(0, 3), 4 * tiles_y - pick(0, 3), stripe);
+        set_traffic(pick(0, 20), pick(0, 10), pick(20, 60), pick(50, 100));
+        kind_weights = '{pick(0, 3), pick(0, 3), pick(1, 3), pick(0, 1), pick(1, 3)};
+        slot_phase_plans(layer, 40, stream_plans);
+        stream_layer(layer, stream_plans, 0,
+                     $sformatf("random stream %0d, %0d x %0d tiles at b = %0d", round, tiles_x, tiles_y, stripe));
+      end
     endtask
 
   endclass
@@ -2775,6 +3388,13 @@ module tile_cache_tb;
     reset_low_cycle = 0;
     ready_cycle = -1;
     ready_seen = 0;
+    rise_cycle = '{-1, -1, -1};
+    first_window_cycle = -1;
+    gate_segments = 0;
+    path_key = -1;
+    path_last = 0;
+    hclk_count = 0;
+    bridge_armed = 0;
     cycle = 0;
     failed = 0;
     checks_armed = 0;
