@@ -27,6 +27,12 @@ Structure
   slots, at most 15 readers each and fit in the 256 segments. Each window
   releases its tiles after its last beat unless the sequence releases them
   itself.
+- A streamed layer sends each window's releases right behind its request,
+  so windows never wait for the releases of earlier windows. Its writer
+  sends the tiles in the order of their first window and starts a tile only
+  while the tiles it counts stay within 256 segments. A tile counts from its
+  push until ``rl_ready`` rises again after its last release, which is when
+  that release has taken effect.
 - Traffic comes from a private xorshift generator seeded by ``+seed``, so a
   run repeats whatever the simulator does with ``$urandom``. Inputs carry
   random values while their valid is low, and the layer, coordinates and
@@ -87,8 +93,24 @@ Checks
    * - STATUS, ERROR, FREE_SEGMENTS and RESIDENT_TILES against the model
        whenever the block is idle
      - every batch and case
-   * - a watchdog on the cycle count, and a limit on every wait
+   * - a watchdog on the cycle count, and a limit on every wait. Streamed
+       layers and the release cases fail after 2,000 cycles without any
+       handshake and print STATUS
      - every run
+   * - held fields of the register bridge: at a capture by one half, no field
+       that it loads (``request_toggle``, ``request_address``,
+       ``request_write``, ``request_wdata``, or ``acknowledge_toggle``,
+       ``response_rdata``, ``response_error``) has changed since the
+       loading half's synchronizer first stage sampled the toggle. The
+       fields are timestamped at every change, and a capture is an edge two
+       or three edges after that sampling at which the capture registers
+       take the fields' values. This block is the only user of hierarchical
+       names in the bench
+     - every run from the first ``rst_n`` rise
+   * - after every main reset, ``wr_ready``, ``rq_ready`` and ``rl_ready``
+       rise after the same ``clk`` edge, and the window offered during the
+       reset is taken in that cycle
+     - ``test=resets``
 
 Runs
 ----
@@ -133,7 +155,18 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        ``clk`` edges sooner than the functional reset before it. Then each
        reset alone in each ``hclk`` cycle of a bridge write and of a bridge
        read, after odd and even access counts, with a replayed write or clear
-       made visible.
+       made visible. Eight main resets of 10 to 19 ns are removed at eight
+       phases of ``clk``. The bus reset alone is asserted at edges 1 to 6 of
+       a LAYER_SIZE[3] write, whose request is issued at edge 2, at each of
+       the three phases of ``hclk`` against ``clk``, and the main reset alone
+       in 0.25 ns steps from edge 3 to edge 7 of an ID read, around its
+       acknowledge. Last, an ID read starts 0 to 10 ``hclk`` edges after
+       each kind of reset at three phases. Prints
+       ``ahb_first_access_rst_n_hclk``, ``ahb_first_access_hresetn_hclk``
+       and ``ahb_first_access_both_hclk``, the longest data phase of that
+       read, and ``ahb_error_last_edge_after_rst_n``, the last ``hclk`` edge
+       after the rise of ``rst_n`` at which a read can start and be answered
+       ERROR.
      - DR4, DR5, DR9
    * - ``test=ahb``
      - Every register at its address and its reset value, reserved bits,
@@ -141,7 +174,9 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        BUSY and unselected transfers followed by reads, back-to-back
        transfers, ERROR for unmapped and unaligned addresses, other sizes and
        accesses during ``rst_n``, configuration rejected while a layer has a
-       tile or a window, and b outside 2 to 4.
+       tile or a window, and b outside 2 to 4. Then single and back-to-back
+       accesses while every stream is busy, which print
+       ``ahb_data_phase_hclk``, the longest data phase in ``hclk`` cycles.
      - DR5, DR7, DR13
    * - ``test=edges``
      - Maps of 13 x 10, 6 x 19, 1 x 1 and 2047 x 5 pixels at b = 2, 3, 4
@@ -181,12 +216,19 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        is written, a window waits or a release waits, and taken while idle.
        A release right after the last request with ``hd_ready`` low holds
        the tile while a tile for the same slot waits at the writer. A release
-       of a tile still being written waits for its close.
+       of a tile still being written waits for its close. Last, the working
+       set example of the specification is streamed: a 3x3 layer of 16 x 12
+       tiles at b = 4 with no zero byte, one 6x6 window per tile in raster
+       order, each followed by the releases of the tiles it covers.
      - DR12
    * - ``test=random +seed=1``, ``test=random +seed=2``
      - Six rounds of random configuration, tile kinds, window sizes and
        positions on up to four layers, random gaps on every stream and random
        ``hd_ready``, with bad releases and clear commands between rounds.
+       Then four streamed rounds of 40 random windows on a layer of at most
+       48 tiles whose columns or rows share slots, with the release port
+       slower than the request port. Once a window covers the newer tile of
+       a slot, no later window covers the older one.
      - DR7
    * - ``test=layers``
      - Two overlapping layers of different widths and stripes, with
@@ -207,7 +249,16 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        earlier window's tile holds, and the releases of the window's tiles
        above B are taken ahead of the release that frees B's slot, so they
        must take effect once the window has read those tiles. The window
-       covers one tile, three tiles and two tile rows above B.
+       covers one tile, three tiles and two tile rows above B. Then two
+       cases on layer 0 at 64 x 64 pixels, b = 3, where U = (0, 0) and
+       V = (8, 0) share slot 0 and T = (0, 1) has two readers. In the first,
+       T and V are resident, U waits at the writer, windows W1 (on T), WV
+       (on V) and W2 (pixels (0, 3) in U and (0, 4) in T) are requested and
+       the releases T, V, T and U follow from the cycle after W2's
+       handshake. In the second, T and U are not written yet, windows WV,
+       W2 (on U) and W3 (on T) are requested, the first release of T comes
+       after W3's handshake and before any beat of T, then V, T and U, and
+       T and U are written after it.
      - MC1 to MC8, DR1, DR2, DR3, DR8
    * - ``test=spanning``
      - Windows that each span several tiles, with the request port kept
@@ -226,8 +277,9 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        the run list.
      - halo rate of windows over several tiles at the built ``WINDOWS``
 
-The runs take about 6 s together on RTL, of which the slot sweep in
-``test=writing`` takes 2 s. ``test=spanning`` takes about 1 s more. The
+The runs take about 8 s together on RTL at ``WINDOWS`` = 4 when every run
+completes, of which the slot sweep in ``test=writing`` takes 2 s, and about
+14 s at ``WINDOWS`` = 16. ``test=spanning`` takes about 1 s more. The
 sign-off bench takes at most twelve runs, which design.json's bench
 plusargs fill, so ``test=spanning`` is a measurement run of ``make runs``
 alone (``MEASURE_RUNS`` in tb/Makefile) and ``signoff run`` leaves it out.
@@ -262,64 +314,86 @@ case puts in a later cycle waits for the handshake before it.
 Results
 -------
 
-The results below are for the RTL of the commit that carries this page,
-from ``make runs`` and from ``signoff run signoff/tile_cache.toml --only
-lock,design,bench,mutants,coverage``.
+The results below are from ``make runs`` on the RTL of the commit that
+carries this page, at ``WINDOWS`` = 4 (the design's default, which the
+sign-off bench builds) and with ``VFLAGS=+define+TB_WINDOWS=16``. The
+sign-off command was not run with this bench.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - result
-     - figures
+     - ``WINDOWS`` = 4
+     - ``WINDOWS`` = 16
    * - ``test=workload``
+     - pass, ``in_rate_pct`` 100.00, ``out_rate_pct`` 99.80 (limits 98)
      - pass
-     - ``in_rate_pct`` 100.00, ``out_rate_pct`` 99.80 (limits 98)
    * - ``test=latency``
+     - pass, ``first_beat_cycles`` 12 (limit 12)
      - pass
-     - ``first_beat_cycles`` 12 (limit 12)
    * - ``test=resets +verilator+rand+reset+2``
-     - pass
-     - 80 bridge resets over 10 ``hclk`` cycles of an access, ready outputs
-       high 4 ``clk`` edges after ``rst_n`` and 3 with ``test_mode``
+     - fail: ready outputs first high 3, 4 and 3 ``clk`` edges after
+       ``rst_n`` (``wr_ready``, ``rq_ready``, ``rl_ready``), window taken
+       at edge 4
+     - fail, the same
    * - ``test=ahb``
+     - pass, ``ahb_data_phase_hclk`` 7
+     - pass, ``ahb_data_phase_hclk`` 7
+   * - ``test=edges``, ``test=writing``, ``test=layers``
      - pass
-     -
-   * - ``test=edges``
      - pass
-     -
-   * - ``test=writing``
-     - pass
-     -
    * - ``test=exhaustion``
      - pass
-     -
+     - fail: the whole layer at b = 4 stops with 17 windows in flight
    * - ``test=releases``
      - pass
-     -
-   * - ``test=random +seed=1``
-     - pass
-     -
-   * - ``test=layers``
-     - pass
-     -
+     - fail: the streamed working set stops after 8,900 cycles with STATUS
+       0xC, 17 windows in flight and 255 segments counted at the writer
+   * - ``test=random +seed=1``, ``test=random +seed=2``
+     - fail: the second streamed round stops with STATUS 0xE
+     - fail: the first streamed round stops with STATUS 0xE
    * - ``test=ordering``
+     - fail: with the releases T, V, T and U behind W2, nothing moves for
+       2,000 cycles and STATUS reads 0xE
+     - fail, the same
+   * - ``test=spanning``
+     - pass, every ``span_<shape>_rate_pct`` 100.00
      - pass
-     -
-   * - ``test=random +seed=2``
-     - pass
-     -
-   * - ``test=spanning`` (``WINDOWS`` = 4, the built setting)
-     - pass
-     - ``span_tile1x1_rate_pct``, ``span_tiles2x2_rate_pct``,
-       ``span_halo3x3_rate_pct`` and ``span_tiles8x8_rate_pct`` 100.00 each,
-       the same at ``WINDOWS`` = 8. With ``+span_small``: 42.30 (2x2 pixels
-       on a corner), 33.40 (1x2), 70.70 (1x8), and 41.50, 33.40 and 69.60
-       at ``WINDOWS`` = 8
 
-Every other run also passed from a random start state
-(``+verilator+rand+reset+2``), with ``clk`` at 1.7 ns, and ``test=random``
-with seeds 3 to 12.
+With the first case of ``test=ordering`` left out, the second stops the
+same way (STATUS 0xE). With the ready-rise check left out, ``test=resets``
+fails the held-field check: a ``request_toggle``, ``request_address``,
+``request_write`` and ``request_wdata`` cleared by the bus reset 29 ps
+before the clk half's capture, and ``response_rdata`` and
+``response_error`` cleared by the main reset between the hclk half's
+sampling and its capture. The test-mode reset alone gives ready outputs
+first high 1, 2 and 1 edges after ``rst_n``. These were run in copies of the
+bench under build/ that are not kept.
+
+The figures of ``test=resets`` below come from such a copy with the
+ready-rise and held-field checks off, at the rated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (``hclk`` cycles or edges)
+   * - ``ahb_first_access_rst_n_hclk``
+     - 8
+   * - ``ahb_first_access_hresetn_hclk``
+     - 10
+   * - ``ahb_first_access_both_hclk``
+     - 8 (an access right after both resets can wait 2 cycles and end
+       with ERROR, 4 cycles in all)
+   * - ``ahb_error_last_edge_after_rst_n``
+     - 3
+
+With the bench of commit 7481ad2 every run passed at ``WINDOWS`` = 4, also
+from a random start state (``+verilator+rand+reset+2``), with ``clk`` at
+1.7 ns, and ``test=random`` with seeds 3 to 12. ``test=spanning`` gave 100.00
+for every shape at ``WINDOWS`` = 8, and with ``+span_small`` 42.30 (2x2
+pixels on a corner), 33.40 (1x2) and 70.70 (1x8) at ``WINDOWS`` = 4, and
+41.50, 33.40 and 69.60 at ``WINDOWS`` = 8.
 
 Fault found by the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -499,6 +573,14 @@ Not checked
   phase) were not run against a bad response.
 - STATUS is compared only when the block is idle, and during the held
   release, the stalled writer and the deadlock, where its bits are fixed.
+- The held-field check knows the clk half to be in reset only from
+  ``rst_n`` (low, and two edges after its rise) and the hclk half never, so
+  a capture that a half in reset makes of values equal to the cleared fields
+  would be reported. It has not been run against a bridge that keeps its
+  fields through a one-sided reset.
+- The writer gate of the streamed layers counts a tile until ``rl_ready``
+  rises after its last release, which assumes that ``rl_ready`` is low
+  while a release is in the path.
 - Scan ports are held at 0 and ``scan_out`` is not looked at.
   ``test_mode`` is high only for one main reset in ``test=resets``.
 - Verilator evaluates the reset bypass in the clocked logic that it
