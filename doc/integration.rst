@@ -258,7 +258,7 @@ Resets (doc/interface.rst, Resets):
   main domain is in reset, ``wr_ready``, ``rq_ready``, ``rl_ready`` and
   ``hd_valid`` are low. The ready outputs rise in the first cycle after the
   reset has left its synchronizer. The AHB slave can answer ERROR up to
-  ``hclk`` cycle @@ERROR_LAST_CYCLE@@ after ``rst_n`` rises.
+  ``hclk`` cycle 3 after ``rst_n`` rises.
 - ``ahb_hresetn`` alone idles the AHB slave and clears both halves of the
   bridge; the main domain keeps running with its configuration. During it
   the slave drives HREADYOUT high with OKAY and takes no transfer.

@@ -271,8 +271,9 @@ to an unaligned or unmapped address, or while the main domain is in reset
 ends with the two-cycle ERROR response. IDLE and BUSY transfers get a
 zero-wait OKAY. A register access waits with HREADYOUT low while the request
 crosses into ``clk`` and back. At the rated clocks its data phase lasts at
-most @@AHB_DATA_PHASE@@ ``hclk`` cycles in traffic, and at most
-@@AHB_FIRST_ACCESS@@ for the first access after either reset.
+most 7 ``hclk`` cycles in traffic, and at most 11 for the first access
+after a reset (10 after ``rst_n``, 11 after ``ahb_hresetn``), as measured
+by the testbench (``test=ahb`` and ``test=resets``).
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +369,8 @@ cycle after the reset has been removed through its synchronizer, and a
 transfer offered then is taken. The AHB slave treats the main domain as in
 reset for a few ``hclk`` cycles after ``rst_n`` rises and answers ERROR in
 that time. At the rated clocks the last ``hclk`` cycle in which an access
-can still end with ERROR is cycle @@ERROR_LAST_CYCLE@@ after the rise, where
-cycle 1 ends at the first ``hclk`` edge after it.
+can still end with ERROR is cycle 3 after the rise, where cycle 1 ends at
+the first ``hclk`` edge after it (``test=resets``).
 
 During ``ahb_hresetn`` the slave drives HREADYOUT high with OKAY from the
 first ``hclk`` edge of the reset and takes no transfer. It takes a NONSEQ

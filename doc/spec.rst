@@ -249,8 +249,8 @@ beat returns (``+test=spanning +span_small``, the default seed).
      - 2
      - 65.5 to 66.2
      - 92.0 to 94.0
-     - 41.8
-     - 51.1
+     - 42.3
+     - 51.9
    * - 1x2
      - 2
      - 65.9 to 66.3
@@ -261,38 +261,38 @@ beat returns (``+test=spanning +span_small``, the default seed).
      - 4
      - 66.1 to 66.3
      - 65.9 to 66.3
-     - 42.3
-     - 40.4
+     - 44.2
+     - 39.8
    * - 2x4
      - 4
      - 79.8 to 80.0
      - 79.8 to 80.1
-     - 67.3
-     - 66.7
+     - 66.9
+     - 66.9
    * - 1x8
      - 3
      - 76.9 to 77.5
      - 76.3 to 77.2
-     - 70.7
-     - 68.7
+     - 70.3
+     - 70.6
    * - 3x2
      - 4
      - 99.8 to 100.0
      - 98.0 to 100.0
-     - 66.9
-     - 70.4
+     - 59.9
+     - 66.4
    * - 4x2
      - 4
      - 100.0
      - 100.0
-     - 91.6
-     - 88.6
+     - 85.7
+     - 83.9
    * - 8x1
      - 3
      - 100.0
      - 100.0
-     - 99.9
      - 100.0
+     - 99.9
 
 First-beat latency
 ~~~~~~~~~~~~~~~~~~

@@ -314,10 +314,10 @@ case puts in a later cycle waits for the handshake before it.
 Results
 -------
 
-The results below are from ``make runs`` on the RTL of the commit that
-carries this page, at ``WINDOWS`` = 4 (the design's default, which the
-sign-off bench builds) and with ``VFLAGS=+define+TB_WINDOWS=16``. The
-sign-off command was not run with this bench.
+The results below are from the twelve sign-off runs and ``test=spanning``
+on the RTL of the commit that carries this page, at ``WINDOWS`` = 4 (the
+design's default, which the sign-off bench builds) and with
+``VFLAGS=+define+TB_WINDOWS=16``. Every run passes at both settings.
 
 .. list-table::
    :header-rows: 1
@@ -326,74 +326,61 @@ sign-off command was not run with this bench.
      - ``WINDOWS`` = 4
      - ``WINDOWS`` = 16
    * - ``test=workload``
-     - pass, ``in_rate_pct`` 100.00, ``out_rate_pct`` 99.80 (limits 98)
-     - pass
+     - ``in_rate_pct`` 100.00, ``out_rate_pct`` 99.55 (limits 98)
+     - 100.00, 99.90
    * - ``test=latency``
-     - pass, ``first_beat_cycles`` 12 (limit 12)
-     - pass
+     - ``first_beat_cycles`` 12 (limit 12)
+     - 12
    * - ``test=resets +verilator+rand+reset+2``
-     - fail: ready outputs first high 3, 4 and 3 ``clk`` edges after
-       ``rst_n`` (``wr_ready``, ``rq_ready``, ``rl_ready``), window taken
-       at edge 4
-     - fail, the same
+     - ``ahb_first_access_rst_n_hclk`` 10, ``ahb_first_access_hresetn_hclk``
+       11, ``ahb_first_access_both_hclk`` 10,
+       ``ahb_error_last_edge_after_rst_n`` 3
+     - 10, 11, 9, 3
    * - ``test=ahb``
-     - pass, ``ahb_data_phase_hclk`` 7
-     - pass, ``ahb_data_phase_hclk`` 7
-   * - ``test=edges``, ``test=writing``, ``test=layers``
+     - ``ahb_data_phase_hclk`` 7
+     - 7
+   * - ``test=edges``, ``test=writing``, ``test=exhaustion``,
+       ``test=releases``, ``test=layers``, ``test=ordering``,
+       ``test=random +seed=1``, ``test=random +seed=2``
      - pass
      - pass
-   * - ``test=exhaustion``
-     - pass
-     - fail: the whole layer at b = 4 stops with 17 windows in flight
-   * - ``test=releases``
-     - pass
-     - fail: the streamed working set stops after 8,900 cycles with STATUS
-       0xC, 17 windows in flight and 255 segments counted at the writer
-   * - ``test=random +seed=1``, ``test=random +seed=2``
-     - fail: the second streamed round stops with STATUS 0xE
-     - fail: the first streamed round stops with STATUS 0xE
-   * - ``test=ordering``
-     - fail: with the releases T, V, T and U behind W2, nothing moves for
-       2,000 cycles and STATUS reads 0xE
-     - fail, the same
    * - ``test=spanning``
-     - pass, every ``span_<shape>_rate_pct`` 100.00
-     - pass
+     - every ``span_<shape>_rate_pct`` 100.00
+     - 100.00
 
-With the first case of ``test=ordering`` left out, the second stops the
-same way (STATUS 0xE). With the ready-rise check left out, ``test=resets``
-fails the held-field check: a ``request_toggle``, ``request_address``,
-``request_write`` and ``request_wdata`` cleared by the bus reset 29 ps
-before the clk half's capture, and ``response_rdata`` and
-``response_error`` cleared by the main reset between the hclk half's
-sampling and its capture. The test-mode reset alone gives ready outputs
-first high 1, 2 and 1 edges after ``rst_n``. These were run in copies of the
-bench under build/ that are not kept.
+``test=random`` with seeds 3 to 7 passes at both settings too.
 
-The figures of ``test=resets`` below come from such a copy with the
-ready-rise and held-field checks off, at the rated clocks:
+The release cases, the streamed working set, the streamed random rounds,
+the ready-rise check and the held-field check were each seen to fail on the
+RTL of commit 7481ad2, which held every release behind earlier windows,
+reset ``rq_ready`` to 0 and cleared the bridge's held fields at once:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value (``hclk`` cycles or edges)
-   * - ``ahb_first_access_rst_n_hclk``
-     - 8
-   * - ``ahb_first_access_hresetn_hclk``
-     - 10
-   * - ``ahb_first_access_both_hclk``
-     - 8 (an access right after both resets can wait 2 cycles and end
-       with ERROR, 4 cycles in all)
-   * - ``ahb_error_last_edge_after_rst_n``
-     - 3
-
-With the bench of commit 7481ad2 every run passed at ``WINDOWS`` = 4, also
-from a random start state (``+verilator+rand+reset+2``), with ``clk`` at
-1.7 ns, and ``test=random`` with seeds 3 to 12. ``test=spanning`` gave 100.00
-for every shape at ``WINDOWS`` = 8, and with ``+span_small`` 42.30 (2x2
-pixels on a corner), 33.40 (1x2) and 70.70 (1x8) at ``WINDOWS`` = 4, and
-41.50, 33.40 and 69.60 at ``WINDOWS`` = 8.
+   * - check
+     - first failure printed on that RTL
+   * - case 1 (``test=ordering``)
+     - releases of T, V, T and U offered from the cycle after W2: no
+       transfer for 2000 cycles, STATUS 0xE
+   * - case 3 (``test=ordering``, with case 1 left out)
+     - release of T before its first beat, then V, T and U: no transfer for
+       2000 cycles, STATUS 0xE
+   * - streamed working set (``test=releases``)
+     - passes at ``WINDOWS`` = 4; at 16 it stops after 8,900 cycles with
+       STATUS 0xC, 17 windows in flight and 255 segments counted at the
+       writer
+   * - streamed random rounds (``test=random``)
+     - seed 1: round 1, 9 x 1 tiles at b = 3, no transfer for 2000 cycles,
+       STATUS 0xE; the other seeds and setting stop the same way
+   * - ready rise (``test=resets``)
+     - ``wr_ready``, ``rq_ready`` and ``rl_ready`` first high 3, 4 and 3
+       ``clk`` edges after ``rst_n``, window taken at edge 4
+   * - held fields (``test=resets``, with the ready-rise check left out)
+     - ``request_toggle``, ``request_address``, ``request_write`` and
+       ``request_wdata`` cleared by the bus reset 29 ps before the clk
+       half's capture; ``response_rdata`` and ``response_error`` cleared by
+       the main reset between the hclk half's sampling and its capture
 
 Fault found by the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
