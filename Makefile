@@ -29,7 +29,7 @@ ci-early: placed placed-narrow
 	signoff run signoff/tile_cache_narrow.toml --early build/flow_narrow/tile_cache_narrow_placed.odb \
 		--out $(SIGNOFF_OUT)/early_narrow
 
-ci-sources: check-sources check-sources-fails check-shift-budgets check-shift-budgets-fails
+ci-sources: check-sources check-sources-fails check-shift-budgets check-shift-budgets-fails bridge-probe bridge-probe-fails
 
 ci-test: ci-sources ci-signoff ci-flow ci-early
 

@@ -271,7 +271,8 @@ Limits
 Source list and shift budgets
 -----------------------------
 
-Two static checks run in CI before the flow (``make ci-sources``).
+Two static checks and a simulation of the register bridge run in CI before
+the flow (``make ci-sources``).
 
 - ``make check-sources`` (scripts/check_sources.sh) fails a file of rtl/
   that design.json does not list, a listed file that is missing, and a
@@ -290,3 +291,12 @@ nothing instantiates, the other has that file in rtl/ without listing it.
 Each must fail for its reason. ``make check-shift-budgets-fails`` applies
 tests/cases/shift_bad/old_budgets.sed, which gives the write and halo ports
 420 ps in shift, and the check must name ``wr_valid``.
+
+``make bridge-probe`` (scripts/bridge_probe.sh) builds the testbench with
+tb/bridge_probe.sv bound in. That module holds the bridge's held-field check
+(doc/testbench.rst), which names signals inside the design and so stays out
+of the sign-off bench. It runs ``test=resets`` and ``test=ahb`` and passes
+only when both end with BENCH PASS. ``make bridge-probe-fails`` runs it on
+two copies of the RTL in build/bridge_probe, made with the scripts in
+tests/cases/bridge_bad, that clear the request fields or the response at
+the first edge of their half's reset, and each must fail on a held field.

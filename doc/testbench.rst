@@ -104,9 +104,10 @@ Checks
        loading half's synchronizer first stage sampled the toggle. The
        fields are timestamped at every change, and a capture is an edge two
        or three edges after that sampling at which the capture registers
-       take the fields' values. This block is the only user of hierarchical
-       names in the bench
-     - every run from the first ``rst_n`` rise
+       take the fields' values. The check is in tb/bridge_probe.sv, bound
+       into the bench by ``make bridge-probe`` only, since the sign-off
+       bench must not reach inside the design
+     - ``test=resets`` and ``test=ahb`` in ``make bridge-probe``
    * - after every main reset, ``wr_ready``, ``rq_ready`` and ``rl_ready``
        rise after the same ``clk`` edge, and the window offered during the
        reset is taken in that cycle
@@ -376,7 +377,8 @@ reset ``rq_ready`` to 0 and cleared the bridge's held fields at once:
    * - ready rise (``test=resets``)
      - ``wr_ready``, ``rq_ready`` and ``rl_ready`` first high 3, 4 and 3
        ``clk`` edges after ``rst_n``, window taken at edge 4
-   * - held fields (``test=resets``, with the ready-rise check left out)
+   * - held fields (``make bridge-probe``, ``test=resets``, with the
+       ready-rise check left out)
      - ``request_toggle``, ``request_address``, ``request_write`` and
        ``request_wdata`` cleared by the bus reset 29 ps before the clk
        half's capture; ``response_rdata`` and ``response_error`` cleared by
@@ -563,8 +565,10 @@ Not checked
 - The held-field check knows the clk half to be in reset only from
   ``rst_n`` (low, and two edges after its rise) and the hclk half never, so
   a capture that a half in reset makes of values equal to the cleared fields
-  would be reported. It has not been run against a bridge that keeps its
-  fields through a one-sided reset.
+  would be reported. On the bridge that keeps its fields through a
+  one-sided reset it passes, and ``make bridge-probe-fails`` shows it
+  failing on two copies of the RTL that clear one half's fields at the first
+  edge of its reset (tests/cases/bridge_bad).
 - The writer gate of the streamed layers counts a tile until ``rl_ready``
   rises after its last release, which assumes that ``rl_ready`` is low
   while a release is in the path.

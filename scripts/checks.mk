@@ -92,3 +92,25 @@ check-shift-budgets-fails:
 	if python3 $(checks_root)/scripts/check_shift_budgets.py $(checks_root)/constraints/func.sdc $(SOURCES_BUILD)/shift_bad.sdc \
 		> $(SOURCES_BUILD)/shift_bad.log 2>&1; then echo "check-shift-budgets passed 420 ps on wr_valid"; exit 1; fi
 	grep -F 'SHIFT BUDGETS FAIL: wr_valid input -max is 420 ps in shift, 375 ps in func' $(SOURCES_BUILD)/shift_bad.log
+
+# HELD FIELDS OF THE REGISTER BRIDGE
+PROBE_BUILD ?= $(checks_root)/build/bridge_probe
+bridge_cases := $(checks_root)/tests/cases/bridge_bad
+
+.PHONY: bridge-probe bridge-probe-fails
+
+bridge-probe:
+	$(checks_root)/scripts/bridge_probe.sh $(checks_root) $(PROBE_BUILD)/rtl
+
+# Each copy of the RTL clears one half's held fields at the first edge of its reset.
+bridge-probe-fails:
+	for case in request_clear_at_once:ahb_slave response_clear_at_once:bridge_target; do \
+		name=$${case%%:*}; file=$${case##*:}; bad=$(PROBE_BUILD)/$$name; \
+		rm -rf $$bad && mkdir -p $$bad && cp -r $(checks_root)/rtl $$bad/rtl && \
+		sed -i -f $(bridge_cases)/$$name.sed $$bad/rtl/$$file.v || exit 1; \
+		if cmp -s $(checks_root)/rtl/$$file.v $$bad/rtl/$$file.v; then echo "$$name changed nothing"; exit 1; fi; \
+		if $(checks_root)/scripts/bridge_probe.sh $$bad $$bad/sim > $$bad/run.log 2>&1; then \
+			echo "bridge-probe passed the bad case $$name"; exit 1; \
+		fi; \
+		grep -F 'bridge held fields changed' $$bad/run.log || { echo "$$name failed for another reason"; exit 1; }; \
+	done

@@ -1,0 +1,1 @@
+s/^    assign fields_clear = in_reset \& ~link_up;$/    assign fields_clear = in_reset;/
