@@ -376,4 +376,8 @@ During ``ahb_hresetn`` the slave drives HREADYOUT high with OKAY from the
 first ``hclk`` edge of the reset and takes no transfer. It takes a NONSEQ
 transfer in the first ``hclk`` cycle after the reset. Such an access waits
 with HREADYOUT low until the bridge's clk half has left its own copy of the
-reset, and then completes normally.
+reset, and then completes normally. Either reset alone brings both halves
+of the bridge into reset, and each half keeps the fields that the other
+loads until it sees the other in reset (doc/spec_timing.rst, Crossings).
+After an ``ahb_hresetn`` shorter than its minimum, an access that comes
+while the request fields are still kept ends with ERROR.

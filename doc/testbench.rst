@@ -479,6 +479,10 @@ runs.
    * - with the ``test_mode`` reset, nine-word rows and port windows
      - 100% (1,205 of 1,205)
      - 100% (516 of 516)
+   * - with the release cases, the streamed rounds and the ready-rise
+       check, on the RTL after commit 31219b0
+     - 100% (1,219 of 1,219)
+     - 100% (526 of 526)
 
 The one branch missed before was the ``test_mode`` arm of the reset
 synchronizer. There are no exclusions. Merged figures hide a generate loop
@@ -515,6 +519,13 @@ from the RTL as it stands, so the RTL of each row below is its own.
      - 29 of 30 (2 proved equivalent)
      - 18 of 20
      - 3, the same three
+   * - the bench with the release cases, the streamed rounds and the
+       ready-rise check, and the RTL with the release, bridge and request
+       port changes (``signoff run --only lock,design,bench,mutants,coverage``
+       on main after commit 31219b0)
+     - 29 of 30 (2 proved equivalent)
+     - 19 of 20
+     - 2
 
 The slot sweep in ``test=writing`` and the low-slot deadlock in
 ``test=exhaustion`` were added for survivors of an earlier draw that touched
@@ -535,23 +546,22 @@ engine brought three more, which the bench now catches:
   The last case of ``test=ordering`` does, and hangs with the fault. It was
   seen to do so against a copy of the RTL under build/.
 
-Three survivors remain, and we see no port behaviour that tells them apart:
+Two survivors remain, and we see no port behaviour that tells them apart:
 
 - ``bridge_target.v`` capture cycle inverted in the command gate enable, so
   the command registers load in every cycle but the capture cycle. The held
   address and write data are stable for at least one clk edge before they
-  are captured, so the capture one edge early gives the same values. It
-  differs only when ``ahb_hresetn`` clears the hclk half in the one cycle
-  between the synchronized toggle and its capture, where the interface
-  allows the write to be applied whole or not at all.
-- ``release_path.v`` close during the release check stuck at 0. A release
-  check can meet a close of its slot only when the release comes before its
-  tile closes with no earlier window on it, which the rules for the reading
-  layer forbid.
+  are captured, and the hclk half now keeps them through its reset until
+  the clk half is in reset too, so the capture one edge early gives the
+  same values.
 - ``tile_slot_table.v`` close count bit 1 stuck at 1 in slot 79. The count
   still changes at every close, so a waiting window sees each one. Two
   closes of one slot between a lookup and its compare cannot happen, since a
   tile takes 16 beats.
+
+The survivor of the earlier draws in ``release_path.v`` (close during the
+release check stuck at 0) is now caught: a release held before its tile
+closes meets that close in its check (case 3 of ``test=ordering``).
 
 Not checked
 -----------
