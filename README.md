@@ -103,10 +103,17 @@ record keeps its changes since the release before it.
 
 The RTL is frozen at commit acf47b6. A later RTL change needs a reason from
 a report, a review or a failing test, given in its commit message and in
-runs/. Two have been made, each for a sign-off report: 276dacc (the clk
-bus reset synchronizer takes the port in test mode, runs/routed_fourth.rst)
-and 59813a9 (the header check and the staging room check leave the word
-registers' enables, runs/routed_sixth.rst).
+runs/. Three have been made: 276dacc (the clk bus reset synchronizer takes
+the port in test mode, runs/routed_fourth.rst), 59813a9 (the header check
+and the staging room check leave the word registers' enables,
+runs/routed_sixth.rst), and fe2aade to e25708d, laid out together in the
+seventeenth run (runs/routed_seventeenth.rst): a release that frees
+nothing no longer waits for earlier windows, and a held release is checked
+again at a close in its slot (legal traffic hung); `rq_ready` resets to 1
+and rises with the other ready outputs; a one-sided reset of the register
+bridge keeps each half's held fields until the other half is in reset; and
+the unused rtl/tile_cover.v is gone. Each has a test that failed before it
+(doc/testbench.rst, Results; `make bridge-probe`; `make check-sources`).
 
 ## Tools
 
@@ -120,7 +127,7 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 
 | command | does |
 |---|---|
-| `make ci-test` | the test command, which CI runs as `make -j3 ci-test FLOW_THREADS=5` (18.4 minutes from a clean clone with an empty HOME at commit 796e43f with nothing beside it, 17.4 minutes in CI at commit 1830f6b): `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement of both outlines with its stage checks and the floorplan check (each also shown to fail on bad inputs), and `signoff run --early` on both placed databases |
+| `make ci-test` | the test command, which CI runs as `make -j3 ci-test FLOW_THREADS=5` (18.4 minutes from a clean clone with an empty HOME at commit 796e43f with nothing beside it, 17.4 minutes in CI at commit 1830f6b): the source list and shift budget checks and the bridge held-field probe (`make ci-sources`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement of both outlines with its stage checks and the floorplan check (each also shown to fail on bad inputs), and `signoff run --early` on both placed databases |
 | `make runs` | the twelve bench runs and the multi-tile rate run (`test=spanning`), quickly |
 | `make model` | the Murphi models (outside CI) |
 | `make placed placed-narrow` | synthesis and placement of both outlines |
@@ -129,7 +136,7 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make eco-touchup eco-touchup-narrow` | the ECO stage's touch-up, check against the power grid, final report and GDS alone, on the ECO database that is there |
 | `make views views-narrow` | hand-off views in build/views/ from the ECO databases: GDS, abstract LEF, Liberty at SS, TT and FF (one corner an OpenROAD session), netlist, SPEF, and each mode's constraints resolved into a stand-alone SDC (doc/integration.rst) |
 | `make signoff` | both outlines from a clean checkout through the ECO stage, then `make signoff-checks`: `signoff run` on both and the project's own checks of both ECO databases side by side (3 h 24 min at `-j2 FLOW_THREADS=6` in the thirteenth run, 3 h 53 min in the twelfth, of which the ECO stage about 1 h 30 min and the checks 23 to 29 min, and about 35 GB at the sign-off peak); `SIGNOFF_FLAGS=--record` keeps the figures in runs/signoff.csv |
-| `make scan-shift`, `make reset-sim` | scan shift through every chain of a database, four-state reset simulation of the RTL |
+| `make scan-shift`, `make reset-sim`, `make bridge-probe` | scan shift through every chain of a database, four-state reset simulation of the RTL, the register bridge's held-field check in the reset sweeps |
 | `make clock-report`, `make vt-share`, `make pin-compare` | skew and insertion at port registers and SRAM clock pins, SLVT share, pin table between the outlines (committed as doc/pin_compare.csv) |
 | `make layout-pictures` | the placement pictures of both ECO databases, runs/layout_*.png |
 
