@@ -342,7 +342,12 @@ if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) eq "0"} 
 # The seventh run's trial of this repair routed every signal net again from a new global route and came out
 # 31 ps worse than the swaps alone (runs/eco_repair.rst). With the guides kept, on the tenth run's full
 # outline, setup once extracted came within 6 ps of the repair's own estimate (runs/routed_eleventh.rst).
-set eco_slew_margin 10
+# Every net is routed again in detail, and a net that the repair leaves alone can come out slower: in the
+# seventeenth run one net of 88 loads in the narrow outline went from 257 ps to 356 ps at its far pins
+# (runs/routed_seventeenth.rst). The repair therefore aims 25% under the slew limit. On that run's routed
+# database 7 nets had pins over 288 ps (the earlier 10% margin) and 22 over 256 ps.
+set eco_slew_margin 25
+set eco_cap_margin 10
 set eco_setup_margin 5.0
 set eco_hold_margin 8.0
 set_dont_use $::env(DONT_USE_CELLS)
@@ -386,7 +391,7 @@ foreach pin [all_registers -clock_pins] {
 }
 report_timing_state "after $clock_buffers clock buffers"
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 report_timing_state "after repair_design"
 
 # LONG NETS LEFT OVER THE SLEW LIMIT
