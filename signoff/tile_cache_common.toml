@@ -86,7 +86,8 @@ reason = "a single-word register slave: bursts are taken as single transfers, pr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.u_ahb_slave.request_toggle", "u_ahb_bridge.u_bridge_target.acknowledge_toggle", "u_ahb_bridge.u_bridge_target.target_ready", "u_ahb_bridge.u_ahb_slave.slave_ready"]
-reason = "the bridge's request and acknowledge toggles and each half's ready flag, each into a two-flop synchronizer"
+gated_by = ["u_ahb_bridge.u_ahb_slave.clear_wait"]
+reason = "the bridge's request and acknowledge toggles and each half's ready flag, each into a two-flop synchronizer; the hclk half's acknowledge synchronizer is also cleared while that half stays in reset after a bus reset until the clk half reads not ready (clear_wait), an hclk register"
 
 [[crossing]]
 scheme = "qualified"
