@@ -473,7 +473,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+# In the seventeenth run's narrow outline one new buffer found no site with every other cell locked
+# (DPL-0036). The legalizer then runs again with every cell free, and each cell it moves has its nets routed
+# again below.
+if {[catch {detailed_placement} message]} {
+    puts "eco: detailed placement with the unchanged cells locked stopped ($message), so it runs again with every cell free"
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set locked {}
+    detailed_placement
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # NETS TO ROUTE AGAIN
