@@ -342,11 +342,12 @@ if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) eq "0"} 
 # The seventh run's trial of this repair routed every signal net again from a new global route and came out
 # 31 ps worse than the swaps alone (runs/eco_repair.rst). With the guides kept, on the tenth run's full
 # outline, setup once extracted came within 6 ps of the repair's own estimate (runs/routed_eleventh.rst).
-# Every net is routed again in detail, and a net that the repair leaves alone can come out slower: in the
-# seventeenth run one net of 88 loads in the narrow outline went from 257 ps to 356 ps at its far pins
-# (runs/routed_seventeenth.rst). The repair therefore aims 25% under the slew limit. On that run's routed
-# database 7 nets had pins over 288 ps (the earlier 10% margin) and 22 over 256 ps.
-set eco_slew_margin 25
+# Every net is routed again in detail, and a net that the repair leaves alone can come out slower. In the
+# seventeenth run (runs/routed_seventeenth.rst) the narrow outline's repair at a 10% margin left one net of 88
+# loads at 257 ps, which its new route took to 356 ps, and at 25% it ended with no pin over. The full outline
+# ended with no pin over at 10%, and at 25% it changed 234 cells instead of 157 and ended with 5 scan enable
+# pins up to 328 ps. Each outline keeps the margin that ended clean.
+set eco_slew_margin [expr {$::env(OUTLINE) eq "narrow" ? 25 : 10}]
 set eco_cap_margin 10
 set eco_setup_margin 5.0
 set eco_hold_margin 8.0
