@@ -10,11 +10,11 @@ in ASAP7, closed at 937.5 ps in two outlines from one synthesized netlist.
 These notes are for the chip team that places four of them.
 
 Every figure below names its run. Unless said otherwise it is the
-thirteenth run (runs/routed_thirteenth.rst): one ``make signoff`` from a
-clean checkout of commit db7583d (RTL of 59813a9) beside the locked limits,
-which built both outlines and gave SIGNOFF PASS on both ECO databases, with
-every own check passing. Its full outline equals the twelfth run's. The
-hand-off views of release 1.3 come from that run's databases.
+seventeenth run (runs/routed_seventeenth.rst), which built both outlines
+from the RTL of e25708d and gave SIGNOFF PASS on both ECO databases at
+commit 97ea960, with every own check passing but the full outline's clock
+report (data bank 5's SRAM clock pin against the block's own target). The
+hand-off views of release 1.4 come from that run's databases.
 
 Footprint
 ---------
@@ -48,9 +48,8 @@ databases.
 The eleven SRAMs stand along the north edge (eight data banks in a row
 from the west, the header banks and the chain memory in a column at the
 east end of the row), in the same place in both outlines. Utilization is
-50.3% (full) and 54.7% (narrow) at placement, 55.8% and 60.0% after the ECO
-stage (thirteenth run). With the spare cells it is 50.9% and 55.2% at
-placement, 50.4% and 54.7% without them (sixteenth run).
+50.6% (full) and 55.0% (narrow) at placement with the spare cells, 50.0% and
+54.5% without them, and 56.1% and 60.4% after the ECO stage.
 
 Pins
 ~~~~
@@ -65,8 +64,8 @@ north or west. The order and the placement rules are in doc/pin_order.rst
   and at the same heights in both outlines, on the edge of each outline.
 - Supply: ``VDD`` and ``VSS`` on M8 (below).
 
-``make pin-compare`` compared all 720 pins between the outlines (thirteenth
-run): south unchanged, east on the new edge in the same order.
+``make pin-compare`` compared all 720 pins between the outlines: south
+unchanged, east on the new edge in the same order.
 
 Routing layers and blockages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,10 +94,10 @@ Routing layers and blockages
 The abstract LEF is written with ``write_abstract_lef
 -bloat_occupied_layers``, so it carries one obstruction per layer, M1 to
 M8 and the six VT implant layers (LVTN to SLVTP), over the whole block (x from 2.16 um to the east die edge, y from 0 to
-151.187 um in the full outline and 151.061 um in the narrow one, release 1.3
+151.097 um in the full outline and 151.181 um in the narrow one, release 1.4
 views). The west 2.16 um margin is not obstructed.
 
-Signal wire length after the ECO stage (thirteenth run, sign-off report) is
+Signal wire length after the ECO stage (sign-off report) is
 on M2 to M7 only, nothing on M1, M8 or M9:
 
 .. list-table::
@@ -113,21 +112,21 @@ on M2 to M7 only, nothing on M1, M8 or M9:
      - M7
      - total
    * - full
-     - 126,290 um
-     - 222,949 um
-     - 179,591 um
-     - 104,586 um
-     - 133,027 um
-     - 52,919 um
-     - 819,362 um
+     - 125,672 um
+     - 219,950 um
+     - 176,042 um
+     - 101,881 um
+     - 130,111 um
+     - 49,877 um
+     - 803,533 um
    * - narrow
-     - 110,993 um
-     - 210,450 um
-     - 165,189 um
-     - 100,775 um
-     - 125,903 um
-     - 51,004 um
-     - 764,313 um
+     - 110,338 um
+     - 206,861 um
+     - 163,358 um
+     - 97,372 um
+     - 120,161 um
+     - 48,451 um
+     - 746,540 um
 
 Power
 -----
@@ -322,12 +321,11 @@ edge at the register whose clock arrival is nearest the mean over all the
 block's registers (``at_mean_arrival`` in the sign-off command's
 ``sdc.tcl``, as a ``-reference_pin``), so the budgets hold when the level
 above clocks its own port registers at the block's mean arrival
-(doc/spec_timing.rst). The thirteenth run's own clock report
-(``make clock-report``, ``build/signoff/own_full.log`` and
-``own_narrow.log`` of the run's clone) puts that mean at
-492.0 ps on ``clk`` at SS (full outline; 441.4 ps narrow), 162.2 ps on
-``hclk`` (155.4 ps narrow), and the port registers' own mean 2.8 ps before
-it (full) and 6.1 ps before it (narrow). The Liberty views hold the latency
+(doc/spec_timing.rst). The own clock report (``make clock-report``,
+``build/signoff/own_full.log`` and ``own_narrow.log`` of the run's clone)
+puts that mean at 483.2 ps on ``clk`` at SS (full outline; 491.4 ps
+narrow), 160.8 ps on ``hclk`` (160.7 ps narrow), and the port registers'
+own mean 2.1 ps before it (full) and 0.1 ps before it (narrow). The Liberty views hold the latency
 through the tree (propagated clocks, source latency 0), so a chip-level
 analysis with them sees it.
 
@@ -345,12 +343,12 @@ period or 30 ps of that mean, whichever is more: 46.9 ps on ``clk``.
      - own clock report, SS
      - state
    * - full
-     - 30.8 ps, none of 884 port registers over
-     - 33.7 ps on ``clk``, 15.7 ps on ``hclk`` (limit 125 ps)
+     - 32.2 ps, none of 884 port registers over
+     - 30.1 ps on ``clk``, 3.9 ps on ``hclk`` (limit 125 ps)
      - met
    * - narrow
-     - 27.7 ps, none of 884 port registers over
-     - 23.9 ps on ``clk``, 16.4 ps on ``hclk``
+     - 26.6 ps, none of 883 port registers over
+     - 26.7 ps on ``clk``, 15.5 ps on ``hclk``
      - met
 
 The scan chains begin and end on flops clocked near the registers' mean
@@ -361,7 +359,7 @@ the limit in each outline.
 Scan
 ----
 
-Full scan: every functional flop is a scan flop (11,819, the thirteenth run's
+Full scan: every functional flop is a scan flop (11,824, the seventeenth run's
 ``scan_chains.txt`` and ``make scan-shift``) except the six flops of the
 three reset synchronizers, which need an asynchronous reset and are
 bypassed by ``test_mode``, and the spare flops (Spare cells, above), whose
@@ -397,8 +395,8 @@ enable from ``scan_en``.
   ``ahb_hresetn`` = 1 held by the tester; scan ports 0 to 2.0 ns in and out
   against their chain's clock, counted from the mean arrival; the
   functional ports keep their functional budgets.
-- ``make scan-shift`` passes on all eight chains of both ECO databases
-  (thirteenth run). Shift-mode removal and hold are met.
+- ``make scan-shift`` passes on all eight chains of both ECO databases.
+  Shift-mode removal and hold are met.
 
 Spare cells
 -----------
@@ -435,9 +433,9 @@ Views
 
 ``make views`` (full) and ``make views-narrow`` (``flow/views.mk``) write
 the hand-off views into ``build/views/full`` and ``build/views/narrow``
-from the ECO databases. The views of release 1.3 were built in the
-thirteenth run's clone from its ECO databases, with no error
-(runs/release_1_3.rst).
+from the ECO databases. The views of release 1.4 were built in the
+seventeenth run's clone from its ECO databases, with no error
+(runs/release_1_4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +470,7 @@ thirteenth run's clone from its ECO databases, with no error
   parasitics and writes it back resolved. The port budgets then count from
   a named register's clock pin (``-reference_pin``). The target fails if a
   written SDC still sources a file or names a tool's folder.
-- The Liberty ``area`` (22,751.0 um2 full, 22,563.0 um2 narrow, release 1.3) is the sum
+- The Liberty ``area`` (22,795.4 um2 full, 22,634.4 um2 narrow, release 1.4) is the sum
   of the instances' areas, not the footprint; place by the LEF's ``SIZE``.
 - Every Liberty arc through an SRAM rests on the typical-only SRAM views
   (derated by 10% in the constraints) and is an estimate. The Liberty
@@ -500,19 +498,20 @@ README (Open items) names with its run together with what else stays open.
      - figure
      - run
    * - setup and hold margin
-     - setup +3.96 ps (full) and +7.64 ps (narrow) at SS, hold +3.77 ps
-       and +4.03 ps at FF, all through or near an SRAM and so estimates;
-       a chip-level analysis that is a few ps worse than the block alone
-       will miss
-     - thirteenth
+     - setup +7.83 ps (full) and +2.03 ps (narrow) at SS, hold +5.97 ps
+       and +5.77 ps at FF, all through or near an SRAM or on the main
+       reset's fan-out, and so estimates or thin; a chip-level analysis
+       that is a few ps worse than the block alone will miss
+     - seventeenth
    * - size (plan about 50,000)
-     - 63,932 cells after synthesis, 56,984 logic cells, about 28% over the
+     - 63,801 cells after synthesis, 56,886 logic cells, about 28% over the
        plan at the smallest ``WINDOWS`` (doc/spec.rst, Size)
-     - thirteenth
+     - seventeenth
    * - main reset fan-out to the clock gate enables
-     - not a failing path; a registered copy of the reset near each
-       unit (one more cycle of reset) is not built
-     - thirteenth
+     - not a failing path, but the narrow outline's worst setup path
+       (+2.03 ps); a registered copy of the reset near each unit (one more
+       cycle of reset) is not built
+     - seventeenth
    * - release port
      - one release every three cycles (a 6x6 window that releases nine
        tiles needs 27 of its 36 cycles)

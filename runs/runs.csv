@@ -91,3 +91,7 @@ routed_fourteenth,RTL 59813a9,narrow,5_1 global route (stopped),12.0,0.0,7.0,0,,
 routed_fifteenth,RTL 59813a9,narrow,5_1 global route (stopped),,,,0,,,make signoff of 7832316; chain ends moved (7) then EST-0104 at the next repair; see runs/routed_fifteenth.rst
 routed_sixteenth,RTL 59813a9,full,6 final (signoff run),2.48,0.0,-4.30,0,0,10807.6,make signoff of 3575a79 with 44 spare groups; SIGNOFF FAIL on hold (one scan_in path) and slew (9 pins at SS); see runs/routed_sixteenth.rst
 routed_sixteenth,RTL 59813a9,narrow,6 final (signoff run),2.05,0.0,2.73,0,0,10606.4,same run with 39 spare groups; SIGNOFF FAIL on slew (13 pins at FF); see runs/routed_sixteenth.rst
+routed_seventeenth_a,RTL e25708d,full,6 final (signoff run),7.83,0.0,5.97,0,0,10748.0,make signoff of cb81c5d moved to 2864d43 at floorplan; ECO slew margin 10%; crossings failed (clear_wait not listed) and two stale pending rows; released after d797ffc's configuration (part B's checks); see runs/routed_seventeenth.rst
+routed_seventeenth_a,RTL e25708d,narrow,6 final (signoff run),7.63,0.0,5.68,0,0,10572.8,same run; 39 slew pins over on net10616 after the ECO stage's new route; see runs/routed_seventeenth.rst
+routed_seventeenth_b,RTL e25708d,narrow,6 final (signoff run),2.03,0.0,5.77,0,0,10586.8,ECO stage again at d797ffc and f586af7 with a 25% slew margin; SIGNOFF PASS at 97ea960; see runs/routed_seventeenth.rst
+routed_seventeenth_b,RTL e25708d,full,6 ECO extraction (not signed off),5.8,0.0,3.0,0,,,ECO stage again at d797ffc with a 25% slew margin; 5 scan enable pins over the slew limit after the touch-up; not used; see runs/routed_seventeenth.rst

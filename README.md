@@ -12,72 +12,75 @@ The block is closed flat in ASAP7 at 937.5 ps (1066.7 MHz), about 64,000
 cells (planned at 50,000) and 11 macros, and then again in an outline 5%
 narrower from the same synthesized netlist.
 
-![Placement of the narrow outline with its 39 spare groups, sixteenth run](runs/layout_narrow.png)
+![Placement of the narrow outline with its 39 spare groups, seventeenth run](runs/layout_narrow.png)
 
-Both outlines now carry spare cells in their base layers for metal-only
+Both outlines carry spare cells in their base layers for metal-only
 changes: 44 groups of 16 cells in the full outline and 39 in the narrow one
 (doc/spec_floorplan.rst, Spare cells; doc/integration.rst, Spare cells).
-Release 1.3, without spare cells, is the current signed-off release. The
-figures below are its thirteenth run's (runs/routed_thirteenth.rst) unless a
-row names another: one `make signoff` from a clean clone of commit db7583d,
-SIGNOFF PASS in both outlines with every own check passing. The first complete `make
-signoff` with the spare cells, of commit 3575a79 (the sixteenth run,
-runs/routed_sixteenth.rst), gave SIGNOFF FAIL in both outlines: signal slew
-up to 8 ps over the 320 ps limit on 9 pins (full) and 13 (narrow), and hold
--4.3 ps on one scan input path (full). Every other sign-off check passed,
-and signoff/pending lists the misses. Release 1.4 is not cut yet. Every figure through an SRAM rests on the typical-only SRAM views and
-is an estimate.
+The figures below are the seventeenth run's (runs/routed_seventeenth.rst)
+unless a row names another. That run laid out the RTL with the release path,
+request port and register bridge changes (RTL freeze, below) in both
+outlines and gave SIGNOFF PASS in both at commit 97ea960: the full outline
+from its first ECO stage, the narrow one from a second ECO stage with a
+larger slew margin. Every own check passed except the full outline's clock
+report, whose data bank 5 SRAM clock pin is 17.4 ps past the block's own
+design target (signoff/pending). Release 1.4 is cut from this run (Release, below). Every figure through an SRAM
+rests on the typical-only SRAM views and is an estimate.
 
 ## Targets and results
 
 | target | limit | full outline | narrow outline | run | state |
 |---|---|---|---|---|---|
-| main clock, setup at SS | 937.5 ps | +3.96 ps | +7.64 ps | `signoff run`, thirteenth | met |
-| hold at SS and FF | 0 ps | +3.77 ps | +4.03 ps | `signoff run`, thirteenth | met |
-| sustained write rate | 98 beats / 100 cycles | 100.0 on the workload's mixed data, written back to back while its windows stream out; 94.2 to 97.0 for tiles with no zero byte written back to back while 8x8 windows are read at full rate with `hd_ready` high, at WINDOWS = 4 and 16 | same RTL | `test=workload` in `signoff run`, thirteenth; `+test=workload +workload_dense` with the default seed and seeds 1 to 3 at each setting | met on mixed data; under 98 for incompressible tiles, whose words wait in the line staging while data reads take the banks |
-| sustained halo rate | 98 beats / 100 cycles | 99.8 (WINDOWS = 4) | same RTL | `test=workload` in `signoff run`, thirteenth | met |
+| main clock, setup at SS | 937.5 ps | +7.83 ps | +2.03 ps | `signoff run`, seventeenth | met |
+| hold at SS and FF | 0 ps | +5.97 ps | +5.77 ps | `signoff run`, seventeenth | met |
+| sustained write rate | 98 beats / 100 cycles | 100.0 on the workload's mixed data, written back to back while its windows stream out; 94.2 to 97.0 for tiles with no zero byte written back to back while 8x8 windows are read at full rate with `hd_ready` high, at WINDOWS = 4 and 16 | same RTL | `test=workload` in `signoff run`, seventeenth; `+test=workload +workload_dense` with the default seed and seeds 1 to 3 at each setting | met on mixed data; under 98 for incompressible tiles, whose words wait in the line staging while data reads take the banks |
+| sustained halo rate | 98 beats / 100 cycles | 99.55 (WINDOWS = 4) | same RTL | `test=workload` in `signoff run`, seventeenth | met |
 | halo rate, windows over several tiles | none set; the requirements expect under one beat a cycle below 8 windows | 100.00 beats / 100 cycles over 2x2 and 3x3 tiles at WINDOWS = 4, as at 8; windows of two to eight beats across tile edges, requested back to back on resident tiles with no release: 65.5 to 100 at WINDOWS = 4, the same at 16 except 2x1 windows (92.0 to 94.0 against 65.5 to 66.2); 33.4 to 100 when each window's releases follow it (specification, Read path) | same RTL | `test=spanning`, `make runs`; `+test=spanning +span_small +span_hold_releases`, and `+span_small` alone for the releases | measured |
-| first beat on a closed tile | 12 cycles | 12 | same RTL | `test=latency` in `signoff run`, thirteenth | met, no cycle to spare |
-| size | about 50,000 cells (the limits plan 100,000; sign-off allows 150,000) | 63,932 cells after synthesis, 56,984 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), thirteenth | over the plan |
-| SLVT share | 35% | 8.76% of all cells after the ECO stage | 8.41% | `make vt-share`, thirteenth | met |
-| die area (locked goal) | 33,100 um2 | 218.592 x 151.2 um = 33,051 um2 | 207.36 x 151.2 um = 31,353 um2 (own goal 31,400) | flow/floorplan.tcl, `signoff run` (goals), thirteenth | met |
-| utilization | 50% (full), about 55.5% (narrow) | 50.3% at placement, 55.8% after the ECO stage; with the spare cells 50.9% at placement (50.4% without them) | 54.7% at placement, 60.0% after the ECO stage; with the spare cells 55.2% (54.7% without) | floorplan check, thirteenth; with spare cells, fourteenth | met |
-| spare cells | about 1% of the cells, spread over the standard-cell area, more near the register block, release path and halo control | 44 groups, 704 cells (1.10%), fixed and tied; every row point of the band and the east region within 24.9 um of a group; 14, 14 and 21 groups within 40 um of the register block, release path and window slots | 39 groups, 624 cells (0.98%); 26.7 um; 12, 13 and 19 groups | floorplan check, fourteenth | met |
-| pins | south wide buses in lane order, east control, east pins follow the edge | 605 south pins on M5, 115 east pins on M4 | south unchanged, east pins 11.232 um west in the same order | `make pin-compare`, doc/pin_compare.csv, thirteenth | met |
-| global route overflow | none | 0 | 0 | flow log, thirteenth | met |
-| signal layers | M1 to M7 | routed on M2 to M7 | routed on M2 to M7 | `signoff run` (routing), thirteenth | met |
-| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | routing, DRC and LVS pass | routing, DRC and LVS pass | `signoff run`, thirteenth | met |
-| static IR drop | 2.5% per rail | 0.83%, power 95.9 mW at TT, estimates | 0.83%, 95.4 mW | `signoff run`, thirteenth | met |
-| equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass | equiv, rtl and frozen pass | `signoff run`, thirteenth | met |
-| port register skew | 5% of the period or 30 ps (46.9 ps) | 33.7 ps at SS (30.8 ps in `signoff run`) | 23.9 ps (27.7 ps) | `make clock-report`, thirteenth | met |
-| clock pin slew at TT | 60 ps | 25.9 ps | 33.9 ps | `signoff run`, thirteenth | met |
-| signal slew at SS | 320 ps | none over, worst 317.7 ps | none over, worst 301.0 ps | `signoff run`, thirteenth | met |
-| capacitance | Liberty limits | none over | none over | `signoff run`, thirteenth | met |
-| scan | full scan, 8 chains | 11,819 scan flops, 7 chains of 1,678 on clk and 73 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, thirteenth | met |
-| coverage | 90% of lines and branches | 100% (1,211 lines), 100% (524 branches) | same RTL | `signoff run`, thirteenth | met, in CI |
-| mutants | 85% of all, 70% in control | 29 of 30, 18 of 20 | same RTL | `signoff run`, thirteenth | met, 3 survivors explained in doc/testbench.rst |
+| first beat on a closed tile | 12 cycles | 12 | same RTL | `test=latency` in `signoff run`, seventeenth | met, no cycle to spare |
+| size | about 50,000 cells (the limits plan 100,000; sign-off allows 150,000) | 63,801 cells after synthesis, 56,886 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), seventeenth | over the plan |
+| SLVT share | 35% | 9.03% of all cells after the ECO stage | 9.15% | `make vt-share`, seventeenth | met |
+| die area (locked goal) | 33,100 um2 | 218.592 x 151.2 um = 33,051 um2 | 207.36 x 151.2 um = 31,353 um2 (own goal 31,400) | flow/floorplan.tcl, `signoff run` (goals), seventeenth | met |
+| utilization | 50% (full), about 55.5% (narrow) | 50.6% at placement with the spare cells (50.0% without them), 56.1% after the ECO stage | 55.0% (54.5% without), 60.4% after the ECO stage | floorplan check, seventeenth | met |
+| spare cells | about 1% of the cells, spread over the standard-cell area, more near the register block, release path and halo control | 44 groups, 704 cells (1.0%), fixed and tied; every row point of the band and the east region within 24.9 um of a group; 13, 14 and 23 groups within 40 um of the register block, release path and window slots | 39 groups, 624 cells (0.9%); 26.7 um; 11, 12 and 17 groups | floorplan check, seventeenth | met |
+| pins | south wide buses in lane order, east control, east pins follow the edge | 605 south pins on M5, 115 east pins on M4 | south unchanged, east pins 11.232 um west in the same order | `make pin-compare`, doc/pin_compare.csv, seventeenth | met |
+| global route overflow | none | 0 | 0 | flow log, seventeenth | met |
+| signal layers | M1 to M7 | routed on M2 to M7 | routed on M2 to M7 | `signoff run` (routing), seventeenth | met |
+| routing, DRC, LVS | no violation; no DRC class beyond a stock block's | routing, DRC and LVS pass | routing, DRC and LVS pass | `signoff run`, seventeenth | met |
+| static IR drop | 2.5% per rail | 0.83%, power 96.2 mW at TT, estimates | 0.83%, 95.9 mW | `signoff run`, seventeenth | met |
+| equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass | equiv, rtl and frozen pass | `signoff run`, seventeenth | met |
+| port register skew | 5% of the period or 30 ps (46.9 ps) | 30.1 ps at SS (32.2 ps in `signoff run`) | 26.7 ps (26.6 ps) | `make clock-report`, seventeenth | met |
+| clock pin slew at TT | 60 ps | 26.0 ps | 42.2 ps | `signoff run`, seventeenth | met |
+| signal slew at SS and FF | 320 ps | none over, worst 288.7 ps | none over, worst 286.1 ps | `signoff run`, seventeenth | met |
+| capacitance | Liberty limits | none over | none over | `signoff run`, seventeenth | met |
+| scan | full scan, 8 chains | 11,824 scan flops, 7 chains of 1,678 or 1,679 on clk and 75 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, seventeenth | met |
+| coverage | 90% of lines and branches | 100% (1,219 lines), 100% (526 branches) | same RTL | `signoff run`, seventeenth | met, in CI |
+| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | same RTL | `signoff run`, seventeenth | met, 2 survivors explained in doc/testbench.rst |
 
 ## Open items
 
-signoff/pending lists the sixteenth run's misses with spare cells: slew in
-both outlines, hold on one path in the full outline, and the narrow
-outline's chain memory clock pin 1.9 ps past the block's own 60 ps target.
-Release 1.3 passes every sign-off check.
+signoff/pending holds one row of the project's own: data bank 5's SRAM
+clock pin in the full outline, +77.4 ps from the clk registers' mean at SS
+against the block's own 60 ps design target (seventeenth run). Nothing fails
+in either outline's sign-off.
 
-- Setup and hold margins are 4 to 8 ps in both outlines, and rest on the
-  typical-only SRAM views. A chip-level analysis that reads hold a few ps
-  worse than the block alone would miss.
+- Setup margins are +7.8 ps (full) and +2.0 ps (narrow, on the main reset's
+  fan-out to a clock gate enable), and hold margins +6.0 and +5.8 ps, all
+  resting on the typical-only SRAM views. A chip-level analysis that reads
+  hold a few ps worse than the block alone would miss.
+- The ECO stage routes every net again in detail from its guides, which
+  changes the slew of nets that its repair leaves alone by up to about 40%.
+  Its slew margin is therefore 10% in the full outline and 25% in the
+  narrow one, the setting that ended clean in each (runs/routed_seventeenth.rst).
 - The narrow outline's repeat is shown through global routing (three runs
   equal, runs/narrow_repeat.rst); its detailed routing and ECO stage were
   run once with the legalization change. The full outline repeats exactly.
-- The check against the power grid took three sessions (37 min, about
-  21 GB each) in the full outline, since the router stops on pins of nets
-  that it was not given (DRT-1231) and each session adds more nets. The
-  marker that it read in the twelfth run's narrow outline, at data bank 4's
-  `wd_in[5]` and not found by the sign-off deck, did not occur in the
-  thirteenth run.
+- The check against the power grid can take several sessions, since the
+  router stops on pins of nets that it was not given (DRT-1231) and each
+  session adds more nets (three in the thirteenth run's full outline). In
+  the seventeenth run it found no net with a marker, in one session each.
 - The registered copy of the main reset near each unit is not built; no
-  clock gate enable misses setup.
+  clock gate enable misses setup, and the narrow outline's worst setup path
+  is one of them (+2.0 ps).
 - `make signoff` needs about 35 GB at its peak (two sign-off runs side by
   side). A detailed route beside it can be ended by the kernel for memory.
 - The cell count is about 28% over the plan's 50,000 at the smallest
