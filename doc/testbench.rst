@@ -272,10 +272,15 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        per 100 cycles are counted over 4,000 cycles from 300 cycles after
        the first beat, and the run fails if the request queue runs dry
        in them. Prints ``span_<shape>_rate_pct`` for each phase.
-       ``+span_small`` adds windows of 2x2 pixels on a tile corner, 1x2
-       across a tile row edge and 1x8 over three tiles, over 1,000 cycles
-       each, since the 15 readers of a tile last no longer; it is not in
-       the run list.
+       ``+span_small`` adds windows of 2x2, 2x4, 3x2 and 4x2 pixels on a
+       tile corner, 1x2 and 2x1 across a tile edge, and 1x8 and 8x1 over
+       three tiles, over 1,000 cycles each, since the 15 readers of a tile
+       last no longer. ``+span_hold_releases`` holds each phase's releases
+       until its windows have returned, so the small windows run with no
+       release. Neither is in the run list. In ``test=workload``,
+       ``+workload_dense`` writes tiles with no zero byte while 8x8
+       windows are read at full rate, for the write rate of incompressible
+       tiles; it is not in the run list either.
      - halo rate of windows over several tiles at the built ``WINDOWS``
 
 The runs take about 8 s together on RTL at ``WINDOWS`` = 4 when every run
