@@ -256,8 +256,9 @@ Resets (doc/interface.rst, Resets):
 - ``rst_n`` alone clears the whole block, configuration included. While the
   main domain is in reset, ``wr_ready``, ``rq_ready``, ``rl_ready`` and
   ``hd_valid`` are low. The ready outputs rise in the first cycle after the
-  reset has left its synchronizer. The AHB slave can answer ERROR up to
-  ``hclk`` cycle 3 after ``rst_n`` rises.
+  reset has left its synchronizer. The AHB slave answers ERROR for a few
+  ``hclk`` cycles after ``rst_n`` rises, up to the cycle that
+  doc/interface.rst gives under Resets.
 - ``ahb_hresetn`` alone idles the AHB slave and clears both halves of the
   bridge; the main domain keeps running with its configuration. During it
   the slave drives HREADYOUT high with OKAY and takes no transfer.

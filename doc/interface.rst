@@ -369,8 +369,9 @@ cycle after the reset has been removed through its synchronizer, and a
 transfer offered then is taken. The AHB slave treats the main domain as in
 reset for a few ``hclk`` cycles after ``rst_n`` rises and answers ERROR in
 that time. At the rated clocks the last ``hclk`` cycle in which an access
-can still end with ERROR is cycle 3 after the rise, where cycle 1 ends at
-the first ``hclk`` edge after it (``test=resets``).
+can still end with ERROR is cycle 6 after the rise (its address phase ends
+at the fourth edge), where cycle 1 ends at the first ``hclk`` edge after it
+(``test=resets``).
 
 During ``ahb_hresetn`` the slave drives HREADYOUT high with OKAY from the
 first ``hclk`` edge of the reset and takes no transfer. It takes a NONSEQ

@@ -234,7 +234,14 @@ the request port full and ``hd_ready`` high, on resident tiles. Without
 releases, each phase holds its releases until its windows have returned
 (``+test=spanning +span_small +span_hold_releases``, the default seed and
 seeds 1 and 2). With releases, each window's tiles are released as its last
-beat returns (``+test=spanning +span_small``, the default seed).
+beat returns (``+test=spanning +span_small``, the default seed). The figures
+hold for the placement of that run, in which each window starts at pixel
+(3, 3) of its first tile (column and row 1 to 3 for 1x8 and 8x1), and for its
+mixed tile data. Other placements and denser data return less. Without
+releases, 2x4 windows whose rows split two and two across the tile edge
+return 72.9 to 73.4 at both settings (``+span_column=3 +span_row=2``), and
+2x1 windows on tiles with no zero byte return 58.75 at ``WINDOWS`` = 4 and
+66.75 at 16 (``+span_dense``, over 400 cycles).
 
 .. list-table::
    :header-rows: 1

@@ -277,7 +277,15 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        three tiles, over 1,000 cycles each, since the 15 readers of a tile
        last no longer. ``+span_hold_releases`` holds each phase's releases
        until its windows have returned, so the small windows run with no
-       release. Neither is in the run list. In ``test=workload``,
+       release. ``+span_shape=<shape>`` runs one small shape alone, and
+       ``+span_column`` and ``+span_row`` place the first pixel of every
+       small window at that column and row of its first tile.
+       ``+span_dense`` gives the small windows tiles with no zero byte.
+       Only 32 such tiles fit in the segments beside the rest of the
+       layer, so the windows stay on the first two tile rows and are
+       counted over 400 cycles from 100 cycles after the first beat, and
+       the run fails if a tile that a window reads does not fit. None of
+       these is in the run list. In ``test=workload``,
        ``+workload_dense`` writes tiles with no zero byte while 8x8
        windows are read at full rate, for the write rate of incompressible
        tiles; it is not in the run list either.

@@ -1400,7 +1400,15 @@ module tile_cache_tb;
     // is checked against the model as in every run. +span_small adds windows of two to eight
     // beats across tile edges, whose readers last for a steady window of 1,000 cycles only.
     // +span_hold_releases holds every release of a phase until its windows have returned.
+    // +span_shape=NAME runs that small shape alone. +span_column and +span_row place the first
+    // pixel of every small window in its first tile.
+    // +span_dense gives the small windows tiles with no zero byte. Only 32 such tiles fit in the
+    // segments beside the rest of the layer, so the windows stay on the first two tile rows, and
+    // the steady window is 400 cycles after a warm-up of 100.
     localparam int SPAN_WARMUP = 300;
+    int span_column = -1;
+    int span_row = -1;
+    bit span_dense;
 
     task automatic span_phase(string name, int width, int height, int offset_low, int offset_high,
                               int tiles_x, int tiles_y, int beat_target, int steady = 4000);
@@ -1418,7 +1426,18 @@ module tile_cache_tb;
       longint in_flight;
       bit     hold;
       tile_data_t data;
+      int     warmup;
+      bit     dense;
+      string  shape;
+      if (steady < 4000 && $value$plusargs("span_shape=%s", shape) && shape != name)
+        return;
       hold = $test$plusargs("span_hold_releases");
+      dense = span_dense && steady < 4000;
+      warmup = SPAN_WARMUP;
+      if (dense) begin
+        warmup = 100;
+        steady = 400;
+      end
 
       // WINDOW PLANS
       // Passes in raster order over the window positions, as a layer that sweeps the map, until
@@ -1433,8 +1452,13 @@ module tile_cache_tb;
             plan_t candidate;
             int txs [$];
             int tys [$];
-            candidate = plan(0, 4 * tx + pick(offset_low, offset_high), 4 * ty + pick(offset_low, offset_high),
-                             width, height);
+            int column;
+            int row;
+            row = span_row >= 0 ? span_row : pick(offset_low, offset_high);
+            column = span_column >= 0 ? span_column : pick(offset_low, offset_high);
+            candidate = plan(0, 4 * tx + column, 4 * ty + row, width, height);
+            if (dense && candidate.y + height > 8)
+              continue;
             if (plan_fits(candidate, readers)) begin
               covered_tiles(candidate.x, candidate.y, width, height, 64, 32, txs, tys);
               tile_reads += txs.size();
@@ -1452,9 +1476,15 @@ module tile_cache_tb;
         for (int tx = 0; tx < 16; tx++) begin
           int key;
           key = tile_key(0, tx, ty);
-          make_tile(pick_kind(), data);
-          if (tile_segments(data) > budget - (127 - 16 * ty - tx))
+          if (dense)
+            make_tile(readers.exists(key) ? KIND_DENSE : KIND_ZERO, data);
+          else
+            make_tile(pick_kind(), data);
+          if (tile_segments(data) > budget - (127 - 16 * ty - tx)) begin
+            if (dense)
+              fail($sformatf("spanning %s: the segments cannot hold tile (%0d, %0d) with no zero byte", name, tx, ty));
             make_tile(KIND_SPARSE, data);
+          end
           budget -= tile_segments(data);
           push_tile_data(0, tx, ty, readers.exists(key) ? readers[key] : 0, data);
         end
@@ -1466,7 +1496,7 @@ module tile_cache_tb;
       beats_before = hd_beats;
       while (hd_beats == beats_before)
         step();
-      step(SPAN_WARMUP);
+      step(warmup);
       steady_start = cycle;
       hd_at_start = hd_beats;
       rq_at_start = windows_accepted;
@@ -1515,6 +1545,9 @@ module tile_cache_tb;
       span_phase("halo3x3", 6, 6, 3, 3, 14, 6, 9000);   // a tile and a one-pixel halo: 3x3 tiles
       span_phase("tiles8x8", 8, 8, 1, 3, 14, 6, 12000); // 8x8 pixels, the largest window: 3x3 tiles
       if ($test$plusargs("span_small")) begin
+        void'($value$plusargs("span_column=%d", span_column));
+        void'($value$plusargs("span_row=%d", span_row));
+        span_dense = $test$plusargs("span_dense");
         span_phase("corner2x2", 2, 2, 3, 3, 15, 7, 9000, 1000); // 2x2 pixels on a tile corner: 2x2 tiles
         span_phase("edge1x2", 1, 2, 3, 3, 16, 7, 9000, 1000);   // 1x2 pixels across a row edge: 2 tiles
         span_phase("column1x8", 1, 8, 1, 3, 16, 6, 9000, 1000); // 1x8 pixels: 3 tiles in a column
