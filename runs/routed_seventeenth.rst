@@ -86,7 +86,7 @@ bridge's two new hclk registers), SLVT 9.03% and 9.16%, the pin comparison (720 
 and the reset simulation passed. The clock report passed in the narrow outline and failed in the full one
 on data bank 5's SRAM clock pin, +77.4 ps from the registers' mean at SS (+46.0 ps at FF), against the
 block's own design target of 60 ps. Banks 6 and 7 read +58.4 ps. The port registers passed (30.1 ps and
-25.0 ps against 46.9 ps). The cause was not traced.
+25.0 ps against 46.9 ps). The cause is traced below (Data bank 5's clock pin).
 
 Part B
 ------
@@ -188,10 +188,60 @@ bank 5's SRAM clock pin, +77.4 ps from the registers' mean at SS against the blo
 60 ps, as in part A (the ECO stage does not touch the tree). It stands in signoff/pending. Sign-off's timing
 through that SRAM passed, and rests on the typical-only SRAM views.
 
+Data bank 5's clock pin
+-----------------------
+We traced the pin on part A's full ECO database, with its SPEF at SS, against the tree stage's database
+(4_cts.odb) with the placement estimate that the tree stage uses. Each was loaded in an OpenROAD session of
+its own with constraints/func.sdc and propagated clocks, and ``report_checks -from`` the pin with
+``-format full_clock_expanded`` gave the path. The figures are late arrivals with the derate, so the offsets
+are about 2 ps above the clock report's, which takes the middle of early and late.
+
+From ``clkbuf_4_13__f_clk`` the clock for data banks 5, 6 and 7 goes through ``max_length14791`` and
+``wire14813`` (BUFx4f, 21.0 fF), then 40 um west to ``wire14810``. Bank 5 then has ``wire14789``,
+``clkbuf_leaf_20_clk``, the tree's delay buffer ``delaybuf_38_clk`` and its own ``sram_clkbuf_5``. The
+tree stage fed bank 5 from ``delaynet_38_clk``, the nearest tap inside its lead window, and after its two
+passes the pin stood 48 ps after the mean. Its write slack then was -70.0 ps against a read slack of
++23.7 ps, and a later clock helps its writes, so the clock repair kept the pin. That repair bounds an SRAM
+pin only on the early side (``sram_offset_max``), so nothing in the stage holds the late side of the 60 ps
+target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - late arrival at SS
+     - tree stage, placement estimate
+     - ECO database, SPEF
+   * - mean of the clk registers
+     - 504.5 ps
+     - 515.8 ps
+   * - ``wire14813/Y``
+     - 390.3 ps, slew 25.6 ps
+     - 410.1 ps, slew 63.1 ps
+   * - ``wire14810/A``, after the 40 um wire
+     - 399.0 ps, slew 35.7 ps
+     - 433.5 ps, slew 90.5 ps
+   * - bank 5 clock pin
+     - 552.6 ps (+48.1 ps)
+     - 595.2 ps (+79.4 ps)
+   * - banks 6 and 7 clock pins
+     - 530.6 and 530.9 ps
+     - 575.0 and 574.9 ps
+   * - bank 4 clock pin, on another branch
+     - 528.7 ps
+     - 545.8 ps
+
+The 40 um wire is estimated at 8.7 ps and extracts at 23.4 ps, and its load doubles the slew at
+``wire14813``, so banks 5 to 7 come about 43 ps later once routed while the registers' mean moves by 11 ps.
+Bank 4, on another branch, moves by 17 ps. The fix that follows from this is in the tree stage: a shorter
+``repair_clock_nets -max_wire_length`` than 45 um for that branch, or the SRAM pins aimed with the global
+route's parasitics, and a late bound on SRAM pins beside the early one. Neither was run, since the design
+signs off with the pin where it is.
+
 What is next
 ------------
 
 * The ECO stage's new detailed route changes the slew of nets that its repair leaves alone by up to about
   40%; a repair on the stage's own extraction after the route would not depend on the margin.
-* Data bank 5's SRAM clock pin in the full outline, 17.4 ps past the block's own target.
+* Data bank 5's SRAM clock pin in the full outline, 17.4 ps past the block's own target, behind a 40 um
+  clock wire that the tree stage underestimates (Data bank 5's clock pin).
 * The narrow outline's setup margin (+2.0 ps) is on the main reset's fan-out to a clock gate enable.
