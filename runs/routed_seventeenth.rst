@@ -232,12 +232,12 @@ target.
 
 The 40 um wire is estimated at 8.7 ps and extracts at 23.4 ps, and its load more than doubles the slew at
 ``wire14813``, so banks 5 to 7 come about 43 ps later once routed while the registers' mean moves by 11 ps.
-Bank 4, on another branch, moves by 17 ps. The global route's estimate on 5_1_grt.odb already gives most
-of the difference (bank 5 at 589.2 ps against a mean of 517.2 ps), so a change can be judged there. The fix
+Bank 4, on another branch, moves by 17 ps. The global route's estimate on 5_1_grt.odb already gives most of
+the difference (bank 5 at 589.2 ps against a mean of 517.2 ps), so a change can be judged there. The fix
 that follows is in the tree stage: a shorter ``repair_clock_nets -max_wire_length`` than 45 um, and a late
 bound on SRAM pins beside the early one. Bank 5 clocked about 20 ps earlier costs its write paths as much,
-and theirs was the worst write slack of any SRAM at the tree stage. Neither change was run, since both outlines sign off
-with the pin where it is.
+and theirs was the worst write slack of any SRAM at the tree stage. Neither change was run, since both
+outlines sign off with the pin where it is.
 
 What is next
 ------------
