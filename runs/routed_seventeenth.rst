@@ -233,11 +233,40 @@ target.
 The 40 um wire is estimated at 8.7 ps and extracts at 23.4 ps, and its load more than doubles the slew at
 ``wire14813``, so banks 5 to 7 come about 43 ps later once routed while the registers' mean moves by 11 ps.
 Bank 4, on another branch, moves by 17 ps. The global route's estimate on 5_1_grt.odb already gives most of
-the difference (bank 5 at 589.2 ps against a mean of 517.2 ps), so a change can be judged there. The fix
-that follows is in the tree stage: a shorter ``repair_clock_nets -max_wire_length`` than 45 um, and a late
-bound on SRAM pins beside the early one. Bank 5 clocked about 20 ps earlier costs its write paths as much,
-and theirs was the worst write slack of any SRAM at the tree stage. Neither change was run, since both
-outlines sign off with the pin where it is.
+the difference (bank 5 at 589.2 ps against a mean of 517.2 ps), so a change can be judged there.
+
+We tried shorter clock wires in the tree stage, from the full outline's placed database of part A, with
+``repair_clock_nets -max_wire_length`` in both of flow/clock_repair.tcl's calls set to 30 um and 20 um
+(trial settings, not in the flow). Both deepen the whole tree instead of shortening one branch, so both were
+stopped in the global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the tree stage, SS, placement estimate
+     - 45 um (the flow)
+     - 30 um
+     - 20 um
+   * - register mean at the first pass
+     - 507.9 ps
+     - 589.6 ps
+     - 692.2 ps
+   * - data bank clock pins after the second pass
+     - 522.0 to 559.1 ps
+     - 611.3 to 690.5 ps
+     - 779.3 to 906.6 ps
+   * - bank 5 clock pin after the second pass
+     - 559.1 ps
+     - 690.5 ps
+     - 906.6 ps
+   * - worst setup and hold after the stage's repair
+     - -8.03 ps, +6.90 ps
+     - -7.14 ps, +6.67 ps
+     - -183.92 ps, -183.09 ps
+
+What remains is a late bound on SRAM pins in the tree stage beside the early one. Bank 5 clocked about 20 ps
+earlier costs its write paths as much, and theirs was the worst write slack of any SRAM at the tree stage.
+That change was not run, since both outlines sign off with the pin where it is.
 
 What is next
 ------------
