@@ -264,9 +264,13 @@ stopped in the global route.
      - -7.14 ps, +6.67 ps
      - -183.92 ps, -183.09 ps
 
-What remains is a late bound on SRAM pins in the tree stage beside the early one. Bank 5 clocked about 20 ps
-earlier costs its write paths as much, and theirs was the worst write slack of any SRAM at the tree stage.
-That change was not run, since both outlines sign off with the pin where it is.
+We then tried a late bound in the same way, in both outlines: an SRAM pin more than 25 ps after the mean at a
+pass's check is aimed back to that bound. The tree stage came out line for line as before in both. At the
+second pass's check bank 5 stood +31.8 ps from the mean, 6.8 ps past the bound and under the 10 ps least
+shift, and it reached +50 ps only afterwards, when that pass's other moves were legalized and its three
+repeaters laid. A bound that acts would have to be lower or checked once more after the last pass. Bank 5
+clocked about 20 ps earlier costs its write paths as much, and theirs was the worst write slack of any SRAM
+at the tree stage. No such change was run, since both outlines sign off with the pin where it is.
 
 What is next
 ------------
