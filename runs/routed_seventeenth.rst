@@ -268,9 +268,16 @@ We then tried a late bound in the same way, in both outlines: an SRAM pin more t
 pass's check is aimed back to that bound. The tree stage came out line for line as before in both. At the
 second pass's check bank 5 stood +31.8 ps from the mean, 6.8 ps past the bound and under the 10 ps least
 shift, and it reached +50 ps only afterwards, when that pass's other moves were legalized and its three
-repeaters laid. A bound that acts would have to be lower or checked once more after the last pass. Bank 5
-clocked about 20 ps earlier costs its write paths as much, and theirs was the worst write slack of any SRAM
-at the tree stage. No such change was run, since both outlines sign off with the pin where it is.
+repeaters laid. So we tried the bound as a third pass after the two, which pulls back only pins more than
+25 ps after the mean. It moved bank 5's buffer from ``delaynet_38_clk`` to ``clknet_leaf_20_clk``
+(475.2 ps, 7.0 um away), aimed 24.7 ps earlier. Once that move was legalized and the clock nets repaired,
+bank 5 came 8.7 ps earlier (550.4 ps) and banks 6 and 7, on the same branch, 14.3 ps later (556.0 and
+556.3 ps), so the latest SRAM pin moved by 3 ps. The narrow outline's third pass found no late pin and
+changed nothing. Both forms were stopped in the global route and neither is in the flow.
+
+Clocking bank 5 earlier would cost no slack that matters: after the ECO stage its reads have +48.2 ps and
+its writes +61.5 ps at SS. What the trials show is that in this tree stage a move of one SRAM's tap shifts
+the SRAMs beside it by as much, through the legalization and the clock net repair that follow it.
 
 What is next
 ------------
@@ -278,5 +285,6 @@ What is next
 * The ECO stage's new detailed route changes the slew of nets that its repair leaves alone by up to about
   40%; a repair on the stage's own extraction after the route would not depend on the margin.
 * Data bank 5's SRAM clock pin in the full outline, 17.4 ps past the block's own target, behind a 40 um
-  clock wire that the tree stage underestimates (Data bank 5's clock pin).
+  clock wire that the tree stage underestimates (Data bank 5's clock pin). The SRAM taps would have to be
+  chosen after the tree's legalization and clock net repair, or on the global route's estimate.
 * The narrow outline's setup margin (+2.0 ps) is on the main reset's fan-out to a clock gate enable.

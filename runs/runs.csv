@@ -97,4 +97,5 @@ routed_seventeenth_b,RTL e25708d,narrow,6 final (signoff run),2.03,0.0,5.77,0,0,
 routed_seventeenth_b,RTL e25708d,full,6 ECO extraction (not signed off),5.8,0.0,3.0,0,,,ECO stage again at d797ffc with a 25% slew margin; 5 scan enable pins over the slew limit after the touch-up; not used; see runs/routed_seventeenth.rst
 tree_wire_30,RTL e25708d,full,4_1 clock tree (stopped in global route),-7.14,,6.67,,,,repair_clock_nets -max_wire_length 30 in clock_repair.tcl (trial); register mean 589.6 ps and bank 5's clock pin 690.5 ps; see runs/routed_seventeenth.rst
 tree_wire_20,RTL e25708d,full,4_1 clock tree (stopped in global route),-183.92,,-183.09,,,,repair_clock_nets -max_wire_length 20 in clock_repair.tcl (trial); register mean 692.2 ps and bank 5's clock pin 906.6 ps; see runs/routed_seventeenth.rst
-tree_late_bound,RTL e25708d,full and narrow,4_1 clock tree (stopped in global route),,,,,,,late bound of 25 ps on SRAM clock pins in clock_repair.tcl (trial); tree stage the same line for line as the seventeenth run in both outlines; see runs/routed_seventeenth.rst
+tree_late_bound,RTL e25708d,full and narrow,4_1 clock tree (stopped in global route),,,,,,,late bound of 25 ps on SRAM clock pins at each pass's check (trial); tree stage the same line for line as the seventeenth run in both outlines; see runs/routed_seventeenth.rst
+tree_late_pass,RTL e25708d,full and narrow,4_1 clock tree (stopped in global route),,,,,,,third pass pulling back SRAM clock pins over 25 ps late (trial); bank 5 8.7 ps earlier and banks 6 and 7 14.3 ps later; narrow unchanged; see runs/routed_seventeenth.rst

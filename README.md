@@ -62,8 +62,9 @@ signoff/pending holds one row of the project's own: data bank 5's SRAM
 clock pin in the full outline, +77.4 ps from the clk registers' mean at SS
 against the block's own 60 ps design target (seventeenth run). A 40 um clock
 wire that feeds banks 5 to 7 extracts at 23.4 ps against the tree stage's
-estimate of 8.7 ps, and that stage bounds SRAM pins on the early side only
-(runs/routed_seventeenth.rst). Nothing fails in either outline's sign-off.
+estimate of 8.7 ps, and that stage bounds SRAM pins on the early side only.
+Shorter clock wires and two forms of a late bound, tried at the tree stage,
+did not bring it in (runs/routed_seventeenth.rst). Nothing fails in either outline's sign-off.
 
 - Setup margins are +7.8 ps (full) and +2.0 ps (narrow, on the main reset's
   fan-out to a clock gate enable), and hold margins +6.0 and +5.8 ps, all
