@@ -229,19 +229,24 @@ of 4x4 pixels over 2x2 tiles and of 6x6 and 8x8 pixels over 3x3 tiles
 return 100.00 beats per 100 cycles over 4,000 cycles, as at ``WINDOWS`` = 8
 (``test=spanning``, ``make -f tb/Makefile run RUN="+test=spanning"``).
 Smaller windows across tile edges return fewer beats per cycle. The table
-gives halo beats per 100 cycles over a steady window of 1,000 cycles, with
-the request port full and ``hd_ready`` high, on resident tiles. Without
-releases, each phase holds its releases until its windows have returned
-(``+test=spanning +span_small +span_hold_releases``, the default seed and
-seeds 1 and 2). With releases, each window's tiles are released as its last
-beat returns (``+test=spanning +span_small``, the default seed). The figures
-hold for the placement of that run, in which each window starts at pixel
-(3, 3) of its first tile (column and row 1 to 3 for 1x8 and 8x1), and for its
-mixed tile data. Other placements and denser data return less. Without
-releases, 2x4 windows whose rows split two and two across the tile edge
-return 72.9 to 73.4 at both settings (``+span_column=3 +span_row=2``), and
-2x1 windows on tiles with no zero byte return 58.75 at ``WINDOWS`` = 4 and
-66.75 at 16 (``+span_dense``, over 400 cycles).
+gives halo beats per 100 cycles with the request port full and ``hd_ready``
+high, on resident tiles, for windows that each start at pixel (3, 3) of their
+first tile (column and row 1 to 3 for 1x8 and 8x1). Without releases, each
+phase holds its releases until its windows have returned, and the columns
+give the range over the default seed and seeds 1 to 15 and over six kinds of
+tile data (``+test=spanning +span_small +span_hold_releases``): the run's
+default draw, over 1,000 cycles, and, over 300 cycles with the windows held
+to 32 tiles (``+span_data``), tiles that are all zero, sparse (up to four
+nonzero bytes a pixel), half (each byte nonzero with a chance of one half),
+of mixed density (each byte nonzero with a chance drawn for the tile from 0
+to 100%) or with no zero byte. With releases, each window's tiles are
+released as its last beat returns (``+test=spanning +span_small``), on the
+default seed and draw, which gives each tile one of those kinds in the ratio
+1:2:3:1:3 (no zero byte, half, sparse, all zero, mixed density), and sparse
+data where the segments run short. Other placements can return less, for
+example 72.0 to 76.0 for 2x4 windows whose rows split two and two across the
+tile edge, at both settings and on the same seeds and data
+(``+span_shape=corner2x4 +span_column=3 +span_row=2``).
 
 .. list-table::
    :header-rows: 1
@@ -254,38 +259,38 @@ return 72.9 to 73.4 at both settings (``+span_column=3 +span_row=2``), and
      - releases, ``WINDOWS`` = 16
    * - 2x1
      - 2
-     - 65.5 to 66.2
-     - 92.0 to 94.0
+     - 59.0 to 66.7
+     - 66.7 to 100.0
      - 42.3
      - 51.9
    * - 1x2
      - 2
-     - 65.9 to 66.3
-     - 66.2 to 66.7
+     - 62.3 to 67.0
+     - 62.7 to 66.7
      - 33.4
      - 33.4
    * - 2x2
      - 4
-     - 66.1 to 66.3
-     - 65.9 to 66.3
+     - 63.0 to 66.7
+     - 64.3 to 66.7
      - 44.2
      - 39.8
    * - 2x4
      - 4
-     - 79.8 to 80.0
-     - 79.8 to 80.1
+     - 78.0 to 80.0
+     - 78.3 to 80.1
      - 66.9
      - 66.9
    * - 1x8
      - 3
-     - 76.9 to 77.5
-     - 76.3 to 77.2
+     - 73.0 to 78.7
+     - 73.0 to 78.3
      - 70.3
      - 70.6
    * - 3x2
      - 4
-     - 99.8 to 100.0
-     - 98.0 to 100.0
+     - 91.7 to 100.0
+     - 91.0 to 100.0
      - 59.9
      - 66.4
    * - 4x2
@@ -296,8 +301,8 @@ return 72.9 to 73.4 at both settings (``+span_column=3 +span_row=2``), and
      - 83.9
    * - 8x1
      - 3
-     - 100.0
-     - 100.0
+     - 99.7 to 100.0
+     - 99.7 to 100.0
      - 100.0
      - 99.9
 

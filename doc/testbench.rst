@@ -280,12 +280,16 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        release. ``+span_shape=<shape>`` runs one small shape alone, and
        ``+span_column`` and ``+span_row`` place the first pixel of every
        small window at that column and row of its first tile.
-       ``+span_dense`` gives the small windows tiles with no zero byte.
-       Only 32 such tiles fit in the segments beside the rest of the
-       layer, so the windows stay on the first two tile rows and are
-       counted over 400 cycles from 100 cycles after the first beat, and
-       the run fails if a tile that a window reads does not fit. None of
-       these is in the run list. In ``test=workload``,
+       ``+span_data=<kind>`` writes every tile that a small window reads with
+       one kind of data and the other tiles empty: ``zero``, ``sparse`` (up
+       to four nonzero bytes a pixel), ``half`` (each byte nonzero with a
+       chance of one half), ``mixed`` (each byte nonzero with a chance drawn
+       for the tile from 0 to 100%) or ``dense`` (no zero byte). Only 32
+       tiles with no zero byte fit in the segments beside the rest of the
+       layer, so the windows read at most 32 tiles and are counted over 300
+       cycles from 50 cycles after the first beat, and the run fails if a
+       tile that a window reads does not fit. None of these is in the run
+       list. In ``test=workload``,
        ``+workload_dense`` writes tiles with no zero byte while 8x8
        windows are read at full rate, for the write rate of incompressible
        tiles; it is not in the run list either.

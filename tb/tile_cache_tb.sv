@@ -1402,13 +1402,15 @@ module tile_cache_tb;
     // +span_hold_releases holds every release of a phase until its windows have returned.
     // +span_shape=NAME runs that small shape alone. +span_column and +span_row place the first
     // pixel of every small window in its first tile.
-    // +span_dense gives the small windows tiles with no zero byte. Only 32 such tiles fit in the
-    // segments beside the rest of the layer, so the windows stay on the first two tile rows, and
-    // the steady window is 400 cycles after a warm-up of 100.
+    // +span_data=KIND writes every tile that a small window reads with one kind of data (zero,
+    // sparse, half, mixed or dense) and the other tiles empty. Only 32 dense tiles fit in the
+    // segments beside the rest of the layer, so the windows read at most 32 tiles, and the steady
+    // window is 300 cycles after a warm-up of 50: the 15 readers of 32 tiles last no longer for
+    // 2x1 windows.
     localparam int SPAN_WARMUP = 300;
     int span_column = -1;
     int span_row = -1;
-    bit span_dense;
+    int span_kind = -1;
 
     task automatic span_phase(string name, int width, int height, int offset_low, int offset_high,
                               int tiles_x, int tiles_y, int beat_target, int steady = 4000);
@@ -1427,16 +1429,16 @@ module tile_cache_tb;
       bit     hold;
       tile_data_t data;
       int     warmup;
-      bit     dense;
+      bit     uniform;
       string  shape;
       if (steady < 4000 && $value$plusargs("span_shape=%s", shape) && shape != name)
         return;
       hold = $test$plusargs("span_hold_releases");
-      dense = span_dense && steady < 4000;
+      uniform = span_kind >= 0 && steady < 4000;
       warmup = SPAN_WARMUP;
-      if (dense) begin
-        warmup = 100;
-        steady = 400;
+      if (uniform) begin
+        warmup = 50;
+        steady = 300;
       end
 
       // WINDOW PLANS
@@ -1457,8 +1459,18 @@ module tile_cache_tb;
             row = span_row >= 0 ? span_row : pick(offset_low, offset_high);
             column = span_column >= 0 ? span_column : pick(offset_low, offset_high);
             candidate = plan(0, 4 * tx + column, 4 * ty + row, width, height);
-            if (dense && candidate.y + height > 8)
-              continue;
+            if (uniform) begin
+              int fresh;
+              fresh = 0;
+              covered_tiles(candidate.x, candidate.y, width, height, 64, 32, txs, tys);
+              foreach (txs[j])
+                if (!readers.exists(tile_key(0, txs[j], tys[j])))
+                  fresh++;
+              txs.delete();
+              tys.delete();
+              if (readers.size() + fresh > 32)
+                continue;
+            end
             if (plan_fits(candidate, readers)) begin
               covered_tiles(candidate.x, candidate.y, width, height, 64, 32, txs, tys);
               tile_reads += txs.size();
@@ -1476,13 +1488,13 @@ module tile_cache_tb;
         for (int tx = 0; tx < 16; tx++) begin
           int key;
           key = tile_key(0, tx, ty);
-          if (dense)
-            make_tile(readers.exists(key) ? KIND_DENSE : KIND_ZERO, data);
+          if (uniform)
+            make_tile(readers.exists(key) ? span_kind : KIND_ZERO, data);
           else
             make_tile(pick_kind(), data);
           if (tile_segments(data) > budget - (127 - 16 * ty - tx)) begin
-            if (dense)
-              fail($sformatf("spanning %s: the segments cannot hold tile (%0d, %0d) with no zero byte", name, tx, ty));
+            if (uniform)
+              fail($sformatf("spanning %s: the segments cannot hold tile (%0d, %0d)", name, tx, ty));
             make_tile(KIND_SPARSE, data);
           end
           budget -= tile_segments(data);
@@ -1532,6 +1544,7 @@ module tile_cache_tb;
     endtask
 
     task automatic test_spanning();
+      string data;
       start_default(400000);
 `ifdef TB_WINDOWS
       $display("spanning: WINDOWS = %0d", `TB_WINDOWS);
@@ -1547,7 +1560,16 @@ module tile_cache_tb;
       if ($test$plusargs("span_small")) begin
         void'($value$plusargs("span_column=%d", span_column));
         void'($value$plusargs("span_row=%d", span_row));
-        span_dense = $test$plusargs("span_dense");
+        if ($value$plusargs("span_data=%s", data)) begin
+          case (data)
+            "zero":   span_kind = KIND_ZERO;
+            "sparse": span_kind = KIND_SPARSE;
+            "half":   span_kind = KIND_HALF;
+            "mixed":  span_kind = KIND_MIXED;
+            "dense":  span_kind = KIND_DENSE;
+            default:  fail({"spanning: unknown +span_data=", data});
+          endcase
+        end
         span_phase("corner2x2", 2, 2, 3, 3, 15, 7, 9000, 1000); // 2x2 pixels on a tile corner: 2x2 tiles
         span_phase("edge1x2", 1, 2, 3, 3, 16, 7, 9000, 1000);   // 1x2 pixels across a row edge: 2 tiles
         span_phase("column1x8", 1, 8, 1, 3, 16, 6, 9000, 1000); // 1x8 pixels: 3 tiles in a column
