@@ -501,7 +501,11 @@ at most 60 ps a pass, in two passes. The header banks need this because the
 row sequencer that reads them is on ungated, early clocks. No SRAM is
 clocked later than its first tap, since its inputs need their own hold time
 at the macro's edge, where there is little room for hold buffers
-(runs/sram_clock_skew.rst).
+(runs/sram_clock_skew.rst). The tree stage sees estimated wires only, so the
+ECO stage checks the pins again on the routed extraction: an SRAM pin more
+than 60 ps after the registers' mean has its buffer fed one tree level up,
+from the net that feeds its feed's driver, where that net passes within
+20 um of the buffer and the pin stays within 55 ps ahead of the mean.
 
 The targets for the tree are:
 

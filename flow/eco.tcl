@@ -364,6 +364,92 @@ foreach inst [$block getInsts] {
 set pins_before [dict create]
 foreach net [$block getNets] { dict set pins_before [$net getName] [llength [$net getITerms]] }
 
+# SRAM CLOCK PINS LATE ONCE ROUTED
+# The tree stage places each SRAM's clock on estimated wires. In the seventeenth run a 40 um clock wire ahead of
+# data banks 5 to 7 extracted at 23.4 ps against its estimate of 8.7 ps, and bank 5's pin ended 77.4 ps after
+# the registers' mean, past the design target of 60 ps (runs/routed_seventeenth.rst). An SRAM pin later than
+# the target by the routed extraction has its own buffer fed one tree level up, from the net that feeds its
+# feed's driver, when that buffer stands within sram_tap_reach of the net and the pin then stays within
+# sram_offset_max ahead of the mean. Both nets change pin count, so the route below lays them again. The
+# move is made on the database, which leaves the repair's parasitics inconsistent (EST-0104 in repair_design),
+# so the estimates and the extraction are read again after it.
+set sram_late_target 60.0
+set sram_offset_max 55.0
+set sram_tap_reach [ord::microns_to_dbu 20.0]
+
+proc net_driver {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc pin_arrival {inst_name pin_name} {
+    set arrival [get_property [get_pins -of_objects [get_cells $inst_name] -filter "name==$pin_name"] arrival_max_rise]
+    if {![string is double -strict $arrival]} { error "eco: no arrival at $inst_name/$pin_name" }
+    return $arrival
+}
+
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+}
+if {!$count} { error "eco: no register clock pin with an arrival on clk" }
+set register_mean [expr {$sum / $count}]
+set sram_moves 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set offset [expr {[pin_arrival $name clk] - $register_mean}]
+    if {$offset <= $sram_late_target} continue
+    set buffer [net_driver [[$inst findITerm clk] getNet]]
+    if {$buffer eq "" || ![string match {sram_clkbuf_*} [$buffer getName]]} {
+        puts [format "eco: %s clock pin %+.1f ps from the registers' mean, not driven by its own buffer, left" $name $offset]
+        continue
+    }
+    set input [$buffer findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+        puts [format "eco: %s clock pin %+.1f ps from the registers' mean, its buffer's feed not from a buffer, left" $name $offset]
+        continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    set gain [expr {[pin_arrival [$buffer getName] A] - [pin_arrival [$driver getName] A]}]
+    if {$offset - $gain < -$sram_offset_max} {
+        puts [format "eco: %s clock pin %+.1f ps from the registers' mean, %.1f ps earlier one level up, left" $name $offset $gain]
+        continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set reach inf
+    foreach iterm [$upper getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set reach [expr {min($reach, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+    }
+    if {$reach > $sram_tap_reach} {
+        puts [format "eco: %s clock pin %+.1f ps from the registers' mean, net %s %.1f um from its buffer, left" $name \
+            $offset [$upper getName] [ord::dbu_to_microns $reach]]
+        continue
+    }
+    set feed [$input getNet]
+    $input disconnect
+    $input connect $upper
+    incr sram_moves
+    puts [format "eco: %s clock pin %+.1f ps from the registers' mean; %s fed from %s instead of %s (%.1f um away), now %+.1f ps" \
+        $name $offset [$buffer getName] [$upper getName] [$feed getName] [ord::dbu_to_microns $reach] \
+        [expr {[pin_arrival $name clk] - $register_mean}]]
+}
+if {$sram_moves} {
+    estimate_parasitics -placement
+    read_extraction $::env(RESULTS_DIR)/6_0_routed.spef
+}
+report_timing_state "after $sram_moves SRAM clock feeds moved"
+
 # CLOCK PINS LEFT OVER THE TT LIMIT
 # A register clock pin that its driver's SLVT view leaves over the target gets a clock buffer of its own
 # beside it, fed from the old driver: in the tenth run the staging register above still read 60.83 ps after
