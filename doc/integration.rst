@@ -11,10 +11,9 @@ These notes are for the chip team that places four of them.
 
 Every figure below names its run. Unless said otherwise it is the
 seventeenth run (runs/routed_seventeenth.rst), which built both outlines
-from the RTL of e25708d and gave SIGNOFF PASS on both ECO databases at
-commit 97ea960, with every own check passing but the full outline's clock
-report (data bank 5's SRAM clock pin against the block's own target). The
-hand-off views of release 1.4 come from that run's databases.
+from the RTL of e25708d. Its last ECO stage (part C) gave SIGNOFF PASS on
+both ECO databases at commit 5218e10, with every own check passing. The
+hand-off views of release 1.5 come from those databases.
 
 Footprint
 ---------
@@ -112,13 +111,13 @@ on M2 to M7 only, nothing on M1, M8 or M9:
      - M7
      - total
    * - full
-     - 125,672 um
-     - 219,950 um
-     - 176,042 um
-     - 101,881 um
-     - 130,111 um
-     - 49,877 um
-     - 803,533 um
+     - 125,584 um
+     - 219,821 um
+     - 176,142 um
+     - 102,016 um
+     - 130,125 um
+     - 49,853 um
+     - 803,539 um
    * - narrow
      - 110,338 um
      - 206,861 um
@@ -194,11 +193,11 @@ all add to it.
      - static drop VDD
      - static drop VSS
    * - full
-     - 95.9 mW
+     - 96.2 mW
      - 0.83% (5.81 mV)
      - 0.73% (5.09 mV)
    * - narrow
-     - 95.4 mW
+     - 95.9 mW
      - 0.83% (5.81 mV)
      - 0.73% (5.09 mV)
 
@@ -207,7 +206,7 @@ hierarchy, so the limit is shared: the block takes 0.83 of the 2.5 points,
 a third, and leaves 1.67% (11.7 mV) for everything above its M8 pins in
 each of the four copies. We designed the block for half the limit
 (doc/spec_floorplan.rst). The power and so the drop are estimates: 71.5 mW
-of the 95.9 mW is in the SRAMs (sign-off report, full outline), whose
+of the 96.2 mW is in the SRAMs (sign-off report, full outline), whose
 figures come from the typical-only SRAM views and the ``macro_mw`` figures
 above. The worst drop of both rails is at header bank 1.
 
@@ -324,8 +323,8 @@ block's registers (``at_mean_arrival`` in the sign-off command's
 above clocks its own port registers at the block's mean arrival
 (doc/spec_timing.rst). The own clock report (``make clock-report``,
 ``build/signoff/own_full.log`` and ``own_narrow.log`` of the run's clone)
-puts that mean at 483.2 ps on ``clk`` at SS (full outline; 491.4 ps
-narrow), 160.8 ps on ``hclk`` (160.7 ps narrow), and the port registers'
+puts that mean at 482.2 ps on ``clk`` at SS (full outline; 491.4 ps
+narrow), 160.9 ps on ``hclk`` (160.7 ps narrow), and the port registers'
 own mean 2.1 ps before it (full) and 0.1 ps before it (narrow). The Liberty views hold the latency
 through the tree (propagated clocks, source latency 0), so a chip-level
 analysis with them sees it.
@@ -344,8 +343,8 @@ period or 30 ps of that mean, whichever is more: 46.9 ps on ``clk``.
      - own clock report, SS
      - state
    * - full
-     - 32.2 ps, none of 884 port registers over
-     - 30.1 ps on ``clk``, 3.9 ps on ``hclk`` (limit 125 ps)
+     - 33.2 ps, none of 884 port registers over
+     - 31.1 ps on ``clk``, 3.6 ps on ``hclk`` (limit 125 ps)
      - met
    * - narrow
      - 26.6 ps, none of 883 port registers over
@@ -499,7 +498,7 @@ README (Open items) names with its run together with what else stays open.
      - figure
      - run
    * - setup and hold margin
-     - setup +7.83 ps (full) and +2.03 ps (narrow) at SS, hold +5.97 ps
+     - setup +10.68 ps (full) and +2.03 ps (narrow) at SS, hold +5.13 ps
        and +5.77 ps at FF, all through or near an SRAM or on the main
        reset's fan-out, and so estimates or thin; a chip-level analysis
        that is a few ps worse than the block alone will miss

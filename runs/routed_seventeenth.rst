@@ -12,7 +12,8 @@ at 16:56. The clone was moved on to 2864d43 during floorplanning, before any sta
 touches (flow/eco_vt.tcl only), so every stage ran on 2864d43's files. The make ended at 19:43 (2 h 47 min)
 with exit status 2. We call this part A. The ECO stage and the sign-off checks were then run again in the
 same clone at d797ffc, with the routed repair's slew margin raised to 25% (b787cd6) and the sign-off
-configuration corrected (part B).
+configuration corrected (part B). Part C ran the ECO stage of both outlines once more, from the same routed
+databases, with the SRAM clock check of 5218e10 (Part C, below).
 
 Part A
 ------
@@ -279,12 +280,91 @@ Clocking bank 5 earlier would cost no slack that matters: after the ECO stage it
 its writes +61.5 ps at SS. What the trials show is that in this tree stage a move of one SRAM's tap shifts
 the SRAMs beside it by as much, through the legalization and the clock net repair that follow it.
 
+Part C
+------
+
+The ECO stage now reads every SRAM clock pin on the routed extraction before its repair. A pin more than
+60 ps after the registers' mean has its own buffer fed one tree level up, from the net that feeds its
+feed's driver, when that net passes within 20 um of the buffer and the pin then stays within 55 ps ahead of
+the mean (5218e10). It ran in both outlines from part A's and part B's routed databases (the inputs of the
+ECO stage are the same for both parts), at 6 threads, in a work tree at 8c14406 with the new flow/eco.tcl
+(02:51 to 04:10 for the full outline). A first attempt stopped in ``repair_design`` with ``[ERROR EST-0104]
+inconsistent parasitics state``: the move is made on the database, which the repair's parasitics do not
+follow, so the stage now reads the estimates and the extraction again after a move. The stage's lines::
+
+    eco: u_bank_xbar.bank\[5\].u_bank.u_macro clock pin +79.0 ps from the registers' mean; sram_clkbuf_5 fed
+         from clknet_leaf_20_clk instead of delaynet_38_clk (3.2 um away), now +51.7 ps
+    eco: 151 cells added, resized or moved, 301 nets to route again
+    eco: after, setup 10.7 ps (total 0.0 ns) at slow, hold 11.5 ps at slow and 5.1 ps at fast
+
+The move skips the tree's delay buffer ``delaybuf_38_clk`` (28.7 ps). Unlike the tree stage's third pass,
+no cell moves, so banks 6 and 7 keep their clock. The narrow outline moved no pin, and its ECO database
+came out byte for byte as part B's.
+
+The sign-off checks then ran at 5218e10 (``make signoff-checks SIGNOFF_FLAGS=--record``, 04:12 to 04:42).
+The kernel ended the narrow outline's sign-off run for memory (python3, 7.3 GB resident, beside the full
+run and the own checks), so ``signoff run signoff/tile_cache_narrow.toml --record`` ran again alone in the
+same work tree (04:43 to 05:04)::
+
+    SIGNOFF PASS tile_cache: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tile_cache_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv holds both runs' figures. The narrow outline's are the same as part B's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, full outline
+     - part C
+     - part A
+   * - setup at SS
+     - +10.68 ps
+     - +7.83 ps
+   * - hold, worst of SS, TT and FF
+     - +5.13 ps (FF)
+     - +5.97 ps (FF)
+   * - signal slew, limit 320 ps
+     - none over, worst 292.1 ps (SS)
+     - none over, worst 288.7 ps (FF)
+   * - clock pin slew at TT, limit 60 ps
+     - 30.4 ps
+     - 26.0 ps
+   * - port register skew on ``clk`` at SS, sign-off and own clock report
+     - 33.2 ps and 31.1 ps
+     - 32.2 ps and 30.1 ps
+   * - data bank 5's SRAM clock pin from the registers' mean, SS and FF (own clock report)
+     - +53.9 ps and +32.0 ps
+     - +77.4 ps and +46.0 ps
+   * - data banks 6 and 7, SS
+     - +57.1 and +57.4 ps
+     - +58.4 and +58.4 ps
+   * - static IR drop, VDD and VSS
+     - 0.83% and 0.73%
+     - the same
+   * - power at TT, workload, estimate
+     - 96.2 mW
+     - 96.2 mW
+   * - signal wire length
+     - 803,539 um
+     - 803,533 um
+   * - placed cells, SLVT share
+     - 69,981, 9.03%
+     - 69,987, 9.03%
+
+The ECO stage routes every net again in detail, so the figures move on nets that the clock change does
+not touch: the worst clock pin slew at TT (30.4 ps) is on the same slot register as before, on its new
+route.
+
+Own checks at 5218e10: scan shift passed on all eight chains in both outlines, the clock report passed in
+both (no SRAM pin past the 60 ps target), SLVT share 9.03% and 9.15%, the pin comparison (720 pins), the
+floorplan check (utilization 56.1% and 60.4% after the ECO stage) and the reset simulation passed.
+signoff/pending is empty.
+
 What is next
 ------------
 
 * The ECO stage's new detailed route changes the slew of nets that its repair leaves alone by up to about
   40%; a repair on the stage's own extraction after the route would not depend on the margin.
-* Data bank 5's SRAM clock pin in the full outline, 17.4 ps past the block's own target, behind a 40 um
-  clock wire that the tree stage underestimates (Data bank 5's clock pin). The SRAM taps would have to be
-  chosen after the tree's legalization and clock net repair, or on the global route's estimate.
+* Data banks 6 and 7 stand 57.1 and 57.4 ps after the registers' mean in the full outline, within 3 ps of
+  the block's own target and behind the same 40 um clock wire as bank 5 (Part C).
 * The narrow outline's setup margin (+2.0 ps) is on the main reset's fan-out to a clock gate enable.

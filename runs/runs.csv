@@ -99,3 +99,6 @@ tree_wire_30,RTL e25708d,full,4_1 clock tree (stopped in global route),-7.14,,6.
 tree_wire_20,RTL e25708d,full,4_1 clock tree (stopped in global route),-183.92,,-183.09,,,,repair_clock_nets -max_wire_length 20 in clock_repair.tcl (trial); register mean 692.2 ps and bank 5's clock pin 906.6 ps; see runs/routed_seventeenth.rst
 tree_late_bound,RTL e25708d,full and narrow,4_1 clock tree (stopped in global route),,,,,,,late bound of 25 ps on SRAM clock pins at each pass's check (trial); tree stage the same line for line as the seventeenth run in both outlines; see runs/routed_seventeenth.rst
 tree_late_pass,RTL e25708d,full and narrow,4_1 clock tree (stopped in global route),,,,,,,third pass pulling back SRAM clock pins over 25 ps late (trial); bank 5 8.7 ps earlier and banks 6 and 7 14.3 ps later; narrow unchanged; see runs/routed_seventeenth.rst
+eco_sram_clock_first,RTL e25708d,full,6_0 ECO stage (stopped),,,,,,,first form of the SRAM clock check (trial); repair_design stopped on EST-0104 after the move on the database; see runs/routed_seventeenth.rst
+routed_seventeenth_c,RTL e25708d,full,6 final (signoff run),10.68,0.0,5.13,0,0,10747.6,ECO stage again at 5218e10 with the SRAM clock check; bank 5's buffer fed one tree level up (+77.4 to +53.9 ps); SIGNOFF PASS and every own check; see runs/routed_seventeenth.rst
+routed_seventeenth_c,RTL e25708d,narrow,6 final (signoff run),2.03,0.0,5.77,0,0,10586.8,same run; no SRAM pin moved and the ECO database is byte for byte part B's; signoff run again alone after the kernel ended it for memory; see runs/routed_seventeenth.rst

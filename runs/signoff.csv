@@ -10,19 +10,19 @@ tile_cache,bench_in_rate_pct,100
 tile_cache,bench_out_rate_pct,99.55
 tile_cache,bench_steady_end_ns,2973.1
 tile_cache,bench_steady_start_ns,1098.1
-tile_cache,cell_area_um2,10748
+tile_cache,cell_area_um2,10747.6
 tile_cache,core_area_um2,31472.3
 tile_cache,die_area_um2,33051.1
 tile_cache,excepted_endpoints,272
 tile_cache,exceptions,26
-tile_cache,hold_slack_ns,0.005972
+tile_cache,hold_slack_ns,0.005134
 tile_cache,max_delays_ns,0.9375
 tile_cache,period_ns,0.9375
-tile_cache,power_mw,96.2296
-tile_cache,setup_slack_ns,0.007829
+tile_cache,power_mw,96.2254
+tile_cache,setup_slack_ns,0.010683
 tile_cache,synth_cells,63801
 tile_cache,timed_endpoints,51409
-tile_cache,wire_length_um,803533
+tile_cache,wire_length_um,803539
 tile_cache_narrow,bench_ahb_data_phase_hclk,7
 tile_cache_narrow,bench_ahb_error_last_edge_after_rst_n,3
 tile_cache_narrow,bench_ahb_first_access_both_hclk,10

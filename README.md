@@ -20,19 +20,19 @@ changes: 44 groups of 16 cells in the full outline and 39 in the narrow one
 The figures below are the seventeenth run's (runs/routed_seventeenth.rst)
 unless a row names another. That run laid out the RTL with the release path,
 request port and register bridge changes (RTL freeze, below) in both
-outlines and gave SIGNOFF PASS in both at commit 97ea960: the full outline
-from its first ECO stage, the narrow one from a second ECO stage with a
-larger slew margin. Every own check passed except the full outline's clock
-report, whose data bank 5 SRAM clock pin is 17.4 ps past the block's own
-design target (signoff/pending). Release 1.4 is cut from this run (Release, below). Every figure through an SRAM
-rests on the typical-only SRAM views and is an estimate.
+outlines. Its last ECO stage (part C) also checks the SRAM clock pins on the
+routed extraction, and on its databases sign-off gave SIGNOFF PASS in both
+outlines at commit 5218e10, with every own check passing. The narrow
+outline's database is byte for byte that of the ECO stage before it.
+Release 1.5 is cut from this run (Release, below). Every figure through an
+SRAM rests on the typical-only SRAM views and is an estimate.
 
 ## Targets and results
 
 | target | limit | full outline | narrow outline | run | state |
 |---|---|---|---|---|---|
-| main clock, setup at SS | 937.5 ps | +7.83 ps | +2.03 ps | `signoff run`, seventeenth | met |
-| hold at SS and FF | 0 ps | +5.97 ps | +5.77 ps | `signoff run`, seventeenth | met |
+| main clock, setup at SS | 937.5 ps | +10.68 ps | +2.03 ps | `signoff run`, seventeenth | met |
+| hold at SS and FF | 0 ps | +5.13 ps | +5.77 ps | `signoff run`, seventeenth | met |
 | sustained write rate | 98 beats / 100 cycles | 100.0 on the workload's mixed data, written back to back while its windows stream out; 94.2 to 97.0 for tiles with no zero byte written back to back while 8x8 windows are read at full rate with `hd_ready` high, at WINDOWS = 4 and 16 | same RTL | `test=workload` in `signoff run`, seventeenth; `+test=workload +workload_dense` with the default seed and seeds 1 to 3 at each setting | met on mixed data; under 98 for incompressible tiles, whose words wait in the line staging while data reads take the banks |
 | sustained halo rate | 98 beats / 100 cycles | 99.55 (WINDOWS = 4) | same RTL | `test=workload` in `signoff run`, seventeenth | met |
 | halo rate, windows over several tiles | none set; the requirements expect under one beat a cycle below 8 windows | 100.00 beats / 100 cycles over 2x2 and 3x3 tiles at WINDOWS = 4, as at 8; windows of two to eight beats across tile edges, each starting at pixel (3, 3) of its first tile (column and row 1 to 3 for 1x8 and 8x1), requested back to back on resident tiles with no release: 59.0 to 100 at WINDOWS = 4 and 62.7 to 100 at 16 over 16 seeds, on tiles that are all zero, sparse (up to four nonzero bytes a pixel), half (each byte nonzero with a chance of one half), of mixed density (a chance drawn for each tile from 0 to 100%) or with no zero byte, and on the default draw of these kinds; 2x1 windows return 59.0 to 66.7 at 4 and 66.7 to 100.0 at 16, the least on tiles with no zero byte; 33.4 to 100 when each window's releases follow it, on the default draw. Other placements can return less, for example 72.0 to 76.0 for 2x4 windows split two and two across the tile edge (specification, Read path) | same RTL | `test=spanning`, `make runs`; `+test=spanning +span_small +span_hold_releases`, with `+span_data=` and `+seed=1` to `15`, and `+span_small` alone for the releases; `+span_shape=corner2x4 +span_column=3 +span_row=2` for the split windows | measured |
@@ -48,9 +48,10 @@ rests on the typical-only SRAM views and is an estimate.
 | routing, DRC, LVS | no violation; no DRC class beyond a stock block's | routing, DRC and LVS pass | routing, DRC and LVS pass | `signoff run`, seventeenth | met |
 | static IR drop | 2.5% per rail | 0.83%, power 96.2 mW at TT, estimates | 0.83%, 95.9 mW | `signoff run`, seventeenth | met |
 | equivalence | final netlist equals the synthesized netlist and the RTL | equiv and rtl pass | equiv, rtl and frozen pass | `signoff run`, seventeenth | met |
-| port register skew | 5% of the period or 30 ps (46.9 ps) | 30.1 ps at SS (32.2 ps in `signoff run`) | 26.7 ps (26.6 ps) | `make clock-report`, seventeenth | met |
-| clock pin slew at TT | 60 ps | 26.0 ps | 42.2 ps | `signoff run`, seventeenth | met |
-| signal slew at SS and FF | 320 ps | none over, worst 288.7 ps | none over, worst 286.1 ps | `signoff run`, seventeenth | met |
+| port register skew | 5% of the period or 30 ps (46.9 ps) | 31.1 ps at SS (33.2 ps in `signoff run`) | 26.7 ps (26.6 ps) | `make clock-report`, seventeenth | met |
+| SRAM clock pins | the block's own target: 60 ps from the clk registers' mean | +57.4 ps at worst at SS (data bank 7), data bank 5 +53.9 ps | -42.6 to -2.4 ps | `make clock-report`, seventeenth | met |
+| clock pin slew at TT | 60 ps | 30.4 ps | 42.2 ps | `signoff run`, seventeenth | met |
+| signal slew at SS and FF | 320 ps | none over, worst 292.1 ps | none over, worst 286.1 ps | `signoff run`, seventeenth | met |
 | capacitance | Liberty limits | none over | none over | `signoff run`, seventeenth | met |
 | scan | full scan, 8 chains | 11,824 scan flops, 7 chains of 1,678 or 1,679 on clk and 75 flops on hclk; shift simulation passes on every chain | the same chains, passes | `make scan-shift`, seventeenth | met |
 | coverage | 90% of lines and branches | 100% (1,219 lines), 100% (526 branches) | same RTL | `signoff run`, seventeenth | met, in CI |
@@ -58,16 +59,15 @@ rests on the typical-only SRAM views and is an estimate.
 
 ## Open items
 
-signoff/pending holds one row of the project's own: data bank 5's SRAM
-clock pin in the full outline, +77.4 ps from the clk registers' mean at SS
-against the block's own 60 ps design target (seventeenth run). A 40 um clock
-wire that feeds banks 5 to 7 extracts at 23.4 ps against the tree stage's
-estimate of 8.7 ps, and that stage bounds SRAM pins on the early side only.
-Shorter clock wires and two forms of a late bound, tried at the tree stage,
-did not bring it in (runs/routed_seventeenth.rst). Nothing fails in either outline's sign-off.
+signoff/pending is empty: nothing fails in either outline's sign-off or own
+checks (seventeenth run, part C). The ECO stage now feeds an SRAM whose clock
+pin is more than 60 ps late on the routed extraction from one tree level up,
+which brought data bank 5 from +77.4 to +53.9 ps; data banks 6 and 7, behind
+the same 40 um clock wire, stand at +57.1 and +57.4 ps, within 3 ps of that
+target (runs/routed_seventeenth.rst).
 
-- Setup margins are +7.8 ps (full) and +2.0 ps (narrow, on the main reset's
-  fan-out to a clock gate enable), and hold margins +6.0 and +5.8 ps, all
+- Setup margins are +10.7 ps (full) and +2.0 ps (narrow, on the main reset's
+  fan-out to a clock gate enable), and hold margins +5.1 and +5.8 ps, all
   resting on the typical-only SRAM views. A chip-level analysis that reads
   hold a few ps worse than the block alone would miss.
 - The ECO stage routes every net again in detail from its guides, which
@@ -86,6 +86,8 @@ did not bring it in (runs/routed_seventeenth.rst). Nothing fails in either outli
   is one of them (+2.0 ps).
 - `make signoff` needs about 35 GB at its peak (two sign-off runs side by
   side). A detailed route beside it can be ended by the kernel for memory.
+  In part C the kernel ended the narrow outline's sign-off run beside the
+  full one and the own checks, and it ran again by itself.
 - The cell count is about 28% over the plan's 50,000 at the smallest
   `WINDOWS`.
 - The release port takes one release every three cycles.
