@@ -93,7 +93,7 @@ Routing layers and blockages
 The abstract LEF is written with ``write_abstract_lef
 -bloat_occupied_layers``, so it carries one obstruction per layer, M1 to
 M8 and the six VT implant layers (LVTN to SLVTP), over the whole block (x from 2.16 um to the east die edge, y from 0 to
-151.097 um in the full outline and 151.181 um in the narrow one, release 1.4
+151.091 um in the full outline and 151.181 um in the narrow one, release 1.5
 views). The west 2.16 um margin is not obstructed.
 
 Signal wire length after the ECO stage (sign-off report) is
@@ -433,9 +433,9 @@ Views
 
 ``make views`` (full) and ``make views-narrow`` (``flow/views.mk``) write
 the hand-off views into ``build/views/full`` and ``build/views/narrow``
-from the ECO databases. The views of release 1.4 were built in the
-seventeenth run's clone from its ECO databases, with no error
-(runs/release_1_4.rst).
+from the ECO databases. The views of release 1.5 were built in a work tree
+from the seventeenth run's part C ECO databases, with no error
+(runs/release_1_5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +470,7 @@ seventeenth run's clone from its ECO databases, with no error
   parasitics and writes it back resolved. The port budgets then count from
   a named register's clock pin (``-reference_pin``). The target fails if a
   written SDC still sources a file or names a tool's folder.
-- The Liberty ``area`` (22,795.4 um2 full, 22,634.4 um2 narrow, release 1.4) is the sum
+- The Liberty ``area`` (22,794.9 um2 full, 22,634.4 um2 narrow, release 1.5) is the sum
   of the instances' areas, not the footprint; place by the LEF's ``SIZE``.
 - Every Liberty arc through an SRAM rests on the typical-only SRAM views
   (derated by 10% in the constraints) and is an estimate. The Liberty

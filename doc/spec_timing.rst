@@ -125,7 +125,8 @@ second time without margin. Timing is repaired again after it, with the margins 
 The ECO stage on the routed database (``flow/eco.tcl``) repairs on the extraction itself: the nets it leaves
 alone keep their extracted parasitics, and only the nets it adds or changes are estimated, from placement.
 Only those nets get a new global route, and every net is then routed again in detail from its guides. Its
-margins are therefore small: 10% on slew and capacitance, 5 ps on setup and 5 ps on hold. In the eleventh
+margins are therefore small: 10% on capacitance, 10% on slew in the full outline and 25% in the narrow one,
+5 ps on setup and 8 ps on hold. In the eleventh
 run setup came out of the new route and extraction 5.8 ps (full) and 1.1 ps (narrow) under the repair's
 own figure, and hold at FF 1.7 and 0.7 ps under it, so the margins held; the VT touch-up after the route
 took the full outline back to +4.0 ps (runs/routed_eleventh.rst).

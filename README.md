@@ -94,15 +94,17 @@ target (runs/routed_seventeenth.rst).
 
 ## Release
 
-Version 1.4 is the commit tagged `v1.4`, with the seventeenth run's
-figures; its release run gave SIGNOFF PASS in both outlines
-(runs/release_1_4.rst). It adds the spare cells and the RTL changes of the
-freeze section (below) to release 1.3. Each release record keeps its
-changes since the release before it.
+Version 1.5 is the commit tagged `v1.5`, with the seventeenth run's
+figures (part C); its release run gave SIGNOFF PASS in both outlines
+(runs/release_1_5.rst). It adds the ECO stage's check of the SRAM clock
+pins on the routed extraction to release 1.4, which brings the full
+outline's clock report inside the block's own target. Each release record
+keeps its changes since the release before it.
 
 | tag | commit | run | verdict |
 |---|---|---|---|
-| v1.4 | this tag | seventeenth (runs/routed_seventeenth.rst, runs/release_1_4.rst) | SIGNOFF PASS in both outlines |
+| v1.5 | this tag | seventeenth, part C (runs/routed_seventeenth.rst, runs/release_1_5.rst) | SIGNOFF PASS in both outlines |
+| v1.4 | 13bca5f | seventeenth (runs/routed_seventeenth.rst, runs/release_1_4.rst) | SIGNOFF PASS in both outlines |
 | v1.3 | 657a3fd | thirteenth (runs/routed_thirteenth.rst, runs/release_1_3.rst) | SIGNOFF PASS in both outlines |
 | v1.2 | e759e28 | twelfth (runs/routed_twelfth.rst, runs/release_1_2.rst) | SIGNOFF PASS in both outlines |
 | v1.1 | 6b83833 | ninth (runs/routed_ninth.rst, runs/release_1_1.rst) | SIGNOFF FAIL: setup and signal slew in both outlines |
