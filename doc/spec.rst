@@ -246,7 +246,8 @@ default seed and draw, which gives each tile one of those kinds in the ratio
 data where the segments run short. Other placements can return less, for
 example 72.0 to 76.0 for 2x4 windows whose rows split two and two across the
 tile edge, at both settings and on the same seeds and data
-(``+span_shape=corner2x4 +span_column=3 +span_row=2``).
+(``+span_shape=corner2x4 +span_column=3 +span_row=2``). The lowest
+no-release figure of 3x2 windows is a bound, which ``test=latency`` checks.
 
 .. list-table::
    :header-rows: 1

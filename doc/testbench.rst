@@ -144,8 +144,15 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        Prints the largest ``first_beat_cycles``, counted from the edge that
        takes the request to the edge that first sees ``hd_valid``. Then the
        last beat of a tile is placed from 16 cycles before to 4 cycles after
-       a window on it.
-     - DR2, DR6, DR15
+       a window on it. Last, windows of 3x2 pixels on tile corners (layer of
+       64 x 32 pixels, b = 4) are requested back to back with their releases
+       held, as in ``test=spanning``, and the run fails if they return fewer
+       beats per 100 cycles over 1,000 cycles than the lowest no-release
+       figure of the specification's table for 3x2 windows (91.7 at
+       ``WINDOWS`` = 4, 91.0 at 16). At other settings the table gives no
+       figure and the rate is printed unchecked. Prints
+       ``span_corner3x2_rate_pct``.
+     - DR2, DR6, DR15, read path rate
    * - ``test=resets +verilator+rand+reset+2``
      - Both resets at their minimum length (10 ns and 4 ``hclk`` cycles) from
        a random power-up state, then each alone in mid-traffic, with a tile,
@@ -347,8 +354,9 @@ design's default, which the sign-off bench builds) and with
      - ``in_rate_pct`` 100.00, ``out_rate_pct`` 99.55 (limits 98)
      - 100.00, 99.90
    * - ``test=latency``
-     - ``first_beat_cycles`` 12 (limit 12)
-     - 12
+     - ``first_beat_cycles`` 12 (limit 12), ``span_corner3x2_rate_pct``
+       99.20 (least 91.7)
+     - 12, 100.00 (least 91.0)
    * - ``test=resets +verilator+rand+reset+2``
      - ``ahb_first_access_rst_n_hclk`` 10, ``ahb_first_access_hresetn_hclk``
        11, ``ahb_first_access_both_hclk`` 10,
@@ -580,11 +588,29 @@ The survivor of the earlier draws in ``release_path.v`` (close during the
 release check stuck at 0) is now caught: a release held before its tile
 closes meets that close in its check (case 3 of ``test=ordering``).
 
+A fault outside the draw, run on a copy of the RTL under build/ at commit
+4fcc9be with the bench of the commit that carries this page:
+
+- ``lookup_arbiter.v`` look-ahead requests declared one bit short
+  (``wire [WINDOWS-1:1] lookahead``), which drops the last window slot's
+  request. That slot's later headers are then looked up only while the
+  sequencer walks it. Every beat still matches the model, so only the rate
+  shows the fault. At ``WINDOWS`` = 4 the 3x2 windows of ``test=latency``
+  return 82.70 beats per 100 cycles against 99.20 without it, under the
+  least of 91.7, and the run fails. Every other run passes, the workload
+  with ``out_rate_pct`` 99.25 against the limit of 98. At ``WINDOWS`` = 16
+  the fault touches one slot in sixteen, the 3x2 windows return 91.40 and
+  ``test=latency`` passes (least 91.0), so there the fault goes unseen.
+
 Not checked
 -----------
 
 - Unknown values can not occur in Verilator's two-state simulation, so the
   checks for unknown outputs only act in four-state simulation.
+- Of the specification's small-window rates, only the least for 3x2
+  windows without releases is checked, at ``WINDOWS`` = 4 and 16
+  (``test=latency``). The other shapes, and the 100.00 of windows over 2x2
+  and 3x3 tiles, are measured by ``test=spanning`` and not checked.
 - The AHB response-shape checks (ERROR held one cycle, HRESP outside a data
   phase) were not run against a bad response.
 - STATUS is compared only when the block is idle, and during the held

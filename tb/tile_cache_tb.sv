@@ -1408,12 +1408,21 @@ module tile_cache_tb;
     // window is 300 cycles after a warm-up of 50: the 15 readers of 32 tiles last no longer for
     // 2x1 windows.
     localparam int SPAN_WARMUP = 300;
+    // Lowest rate of 3x2 windows on tile corners with no release, from the read path table
+`ifdef TB_WINDOWS
+    localparam real CORNER3X2_FLOOR = `TB_WINDOWS == 4 ? 91.7 : `TB_WINDOWS == 16 ? 91.0 : 0.0;
+`else
+    localparam real CORNER3X2_FLOOR = 91.7;
+`endif
     int span_column = -1;
     int span_row = -1;
     int span_kind = -1;
 
+    real span_rate;
+
     task automatic span_phase(string name, int width, int height, int offset_low, int offset_high,
-                              int tiles_x, int tiles_y, int beat_target, int steady = 4000);
+                              int tiles_x, int tiles_y, int beat_target, int steady = 4000,
+                              bit hold_releases = 0);
       plan_t  plans [$];
       int     readers [int];
       int     planned_beats;
@@ -1433,7 +1442,7 @@ module tile_cache_tb;
       string  shape;
       if (steady < 4000 && $value$plusargs("span_shape=%s", shape) && shape != name)
         return;
-      hold = $test$plusargs("span_hold_releases");
+      hold = hold_releases || $test$plusargs("span_hold_releases");
       uniform = span_kind >= 0 && steady < 4000;
       warmup = SPAN_WARMUP;
       if (uniform) begin
@@ -1523,7 +1532,8 @@ module tile_cache_tb;
           port_waits++;
         in_flight += model.windows.size();
       end
-      $display("FIGURE span_%s_rate_pct %0.2f", name, 100.0 * (hd_beats - hd_at_start) / (cycle - steady_start));
+      span_rate = 100.0 * (hd_beats - hd_at_start) / (cycle - steady_start);
+      $display("FIGURE span_%s_rate_pct %0.2f", name, span_rate);
       $display("spanning %s: %0dx%0d pixels, %0d windows (%0d tile reads, %0d beats) planned, steady window cycles %0d to %0d: %0d beats, %0d windows accepted, request port waiting %0.1f%% of cycles, %0.2f windows in flight on average",
                name, width, height, plans.size(), tile_reads, planned_beats, steady_start, cycle,
                hd_beats - hd_at_start, windows_accepted - rq_at_start, 100.0 * port_waits / steady,
@@ -1648,6 +1658,16 @@ module tile_cache_tb;
       wait_idle("latency releases");
 
       close_sweep();
+
+      // SMALL WINDOWS BACK TO BACK
+      // Every window but the one being walked has its later headers looked up ahead, so 3x2 windows on
+      // tile corners keep to the lowest rate of the read path table with their releases held.
+      span_phase("corner3x2", 3, 2, 3, 3, 15, 7, 9000, 1000, 1);
+      if (CORNER3X2_FLOOR == 0.0)
+        $display("latency: the 3x2 rate is not checked, since the read path table gives no figure at this WINDOWS");
+      else if (span_rate < CORNER3X2_FLOOR)
+        fail($sformatf("latency: 3x2 windows on tile corners returned %0.2f beats per 100 cycles, under %0.1f",
+                       span_rate, CORNER3X2_FLOOR));
     endtask
 
     // The close of a tile landing around the lookup of a window on it. The last beat of the tile
