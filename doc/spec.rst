@@ -223,11 +223,11 @@ each beat's reads before it issues them. It reads the (up to three) words
 that hold the pixel, selects them from the banks, rotates the bytes into
 place, expands them by the mask and registers ``hd_data``.
 
-Windows that span several tiles still return one beat a cycle at
-``WINDOWS`` = 4: with the request port full and ``hd_ready`` high, windows
-of 4x4 pixels over 2x2 tiles and of 6x6 and 8x8 pixels over 3x3 tiles
-return 100.00 beats per 100 cycles over 4,000 cycles, as at ``WINDOWS`` = 8
-(``test=spanning``, ``make -f tb/Makefile run RUN="+test=spanning"``).
+On the draw of ``test=spanning``, windows that span several tiles return
+one beat a cycle at ``WINDOWS`` = 4: with the request port full and
+``hd_ready`` high, windows of 4x4 pixels over 2x2 tiles and of 6x6 and 8x8
+pixels over 3x3 tiles return 100.00 beats per 100 cycles over 4,000 cycles,
+as at ``WINDOWS`` = 8 (``make -f tb/Makefile run RUN="+test=spanning"``).
 Smaller windows across tile edges return fewer beats per cycle. The table
 gives halo beats per 100 cycles with the request port full and ``hd_ready``
 high, on resident tiles, for windows that each start at pixel (3, 3) of their
@@ -246,8 +246,7 @@ default seed and draw, which gives each tile one of those kinds in the ratio
 data where the segments run short. Other placements can return less, for
 example 72.0 to 76.0 for 2x4 windows whose rows split two and two across the
 tile edge, at both settings and on the same seeds and data
-(``+span_shape=corner2x4 +span_column=3 +span_row=2``). The lowest
-no-release figure of 3x2 windows is a bound, which ``test=latency`` checks.
+(``+span_shape=corner2x4 +span_column=3 +span_row=2``).
 
 .. list-table::
    :header-rows: 1

@@ -146,11 +146,12 @@ default). ``hclk`` runs at 2.5 ns with its own phase.
        last beat of a tile is placed from 16 cycles before to 4 cycles after
        a window on it. Last, windows of 3x2 pixels on tile corners (layer of
        64 x 32 pixels, b = 4) are requested back to back with their releases
-       held, as in ``test=spanning``, and the run fails if they return fewer
-       beats per 100 cycles over 1,000 cycles than the lowest no-release
-       figure of the specification's table for 3x2 windows (91.7 at
-       ``WINDOWS`` = 4, 91.0 at 16). At other settings the table gives no
-       figure and the rate is printed unchecked. Prints
+       held, as in ``test=spanning``, and the run fails if its draw returns
+       fewer beats per 100 cycles over 1,000 cycles than the least of the
+       no-release range in the 3x2 row of the specification's table (91.7 at
+       ``WINDOWS`` = 4, 91.0 at 16), a least over the table's seeds only.
+       At other settings the table gives no figure and the rate is printed
+       unchecked. Prints
        ``span_corner3x2_rate_pct``.
      - DR2, DR6, DR15, read path rate
    * - ``test=resets +verilator+rand+reset+2``
@@ -607,10 +608,11 @@ Not checked
 
 - Unknown values can not occur in Verilator's two-state simulation, so the
   checks for unknown outputs only act in four-state simulation.
-- Of the specification's small-window rates, only the least for 3x2
-  windows without releases is checked, at ``WINDOWS`` = 4 and 16
-  (``test=latency``). The other shapes, and the 100.00 of windows over 2x2
-  and 3x3 tiles, are measured by ``test=spanning`` and not checked.
+- Of the specification's small-window rates, only one draw of 3x2
+  windows without releases is checked, against the least of the table's
+  3x2 row, at ``WINDOWS`` = 4 and 16 (``test=latency``). The other shapes,
+  and the 100.00 of windows over 2x2 and 3x3 tiles, are measured by
+  ``test=spanning`` and not checked.
 - The AHB response-shape checks (ERROR held one cycle, HRESP outside a data
   phase) were not run against a bad response.
 - STATUS is compared only when the block is idle, and during the held

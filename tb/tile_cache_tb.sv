@@ -1408,7 +1408,7 @@ module tile_cache_tb;
     // window is 300 cycles after a warm-up of 50: the 15 readers of 32 tiles last no longer for
     // 2x1 windows.
     localparam int SPAN_WARMUP = 300;
-    // Lowest rate of 3x2 windows on tile corners with no release, from the read path table
+    // Least no-release rate of the read path table's 3x2 row, over the table's seeds only
 `ifdef TB_WINDOWS
     localparam real CORNER3X2_FLOOR = `TB_WINDOWS == 4 ? 91.7 : `TB_WINDOWS == 16 ? 91.0 : 0.0;
 `else
@@ -1660,8 +1660,9 @@ module tile_cache_tb;
       close_sweep();
 
       // SMALL WINDOWS BACK TO BACK
-      // Every window but the one being walked has its later headers looked up ahead, so 3x2 windows on
-      // tile corners keep to the lowest rate of the read path table with their releases held.
+      // Every window but the one being walked has its later headers looked up ahead. This draw of 3x2
+      // windows on tile corners, with their releases held, is checked against the least of the read
+      // path table's 3x2 row.
       span_phase("corner3x2", 3, 2, 3, 3, 15, 7, 9000, 1000, 1);
       if (CORNER3X2_FLOOR == 0.0)
         $display("latency: the 3x2 rate is not checked, since the read path table gives no figure at this WINDOWS");

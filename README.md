@@ -35,7 +35,7 @@ SRAM rests on the typical-only SRAM views and is an estimate.
 | hold at SS and FF | 0 ps | +5.13 ps | +5.77 ps | `signoff run`, seventeenth | met |
 | sustained write rate | 98 beats / 100 cycles | 100.0 on the workload's mixed data, written back to back while its windows stream out; 94.2 to 97.0 for tiles with no zero byte written back to back while 8x8 windows are read at full rate with `hd_ready` high, at WINDOWS = 4 and 16 | same RTL | `test=workload` in `signoff run`, seventeenth; `+test=workload +workload_dense` with the default seed and seeds 1 to 3 at each setting | met on mixed data; under 98 for incompressible tiles, whose words wait in the line staging while data reads take the banks |
 | sustained halo rate | 98 beats / 100 cycles | 99.55 (WINDOWS = 4) | same RTL | `test=workload` in `signoff run`, seventeenth | met |
-| halo rate, windows over several tiles | none set; the requirements expect under one beat a cycle below 8 windows | 100.00 beats / 100 cycles over 2x2 and 3x3 tiles at WINDOWS = 4, as at 8; windows of two to eight beats across tile edges, each starting at pixel (3, 3) of its first tile (column and row 1 to 3 for 1x8 and 8x1), requested back to back on resident tiles with no release: 59.0 to 100 at WINDOWS = 4 and 62.7 to 100 at 16 over 16 seeds, on tiles that are all zero, sparse (up to four nonzero bytes a pixel), half (each byte nonzero with a chance of one half), of mixed density (a chance drawn for each tile from 0 to 100%) or with no zero byte, and on the default draw of these kinds; 2x1 windows return 59.0 to 66.7 at 4 and 66.7 to 100.0 at 16, the least on tiles with no zero byte; 33.4 to 100 when each window's releases follow it, on the default draw. Other placements can return less, for example 72.0 to 76.0 for 2x4 windows split two and two across the tile edge (specification, Read path) | same RTL | `test=spanning`, `make runs`; `+test=spanning +span_small +span_hold_releases`, with `+span_data=` and `+seed=1` to `15`, and `+span_small` alone for the releases; `+span_shape=corner2x4 +span_column=3 +span_row=2` for the split windows; `test=latency` in `signoff run` fails when 3x2 windows with no release return under the table's least (91.7 at 4, 91.0 at 16), and gives 99.20 and 100.00 (`make runs`) | measured; the 3x2 bound checked |
+| halo rate, windows over several tiles | none set; the requirements expect under one beat a cycle below 8 windows | 100.00 beats / 100 cycles over 2x2 and 3x3 tiles at WINDOWS = 4, as at 8; windows of two to eight beats across tile edges, each starting at pixel (3, 3) of its first tile (column and row 1 to 3 for 1x8 and 8x1), requested back to back on resident tiles with no release: 59.0 to 100 at WINDOWS = 4 and 62.7 to 100 at 16 over 16 seeds, on tiles that are all zero, sparse (up to four nonzero bytes a pixel), half (each byte nonzero with a chance of one half), of mixed density (a chance drawn for each tile from 0 to 100%) or with no zero byte, and on the default draw of these kinds; 2x1 windows return 59.0 to 66.7 at 4 and 66.7 to 100.0 at 16, the least on tiles with no zero byte; 33.4 to 100 when each window's releases follow it, on the default draw. Other placements can return less, for example 72.0 to 76.0 for 2x4 windows split two and two across the tile edge (specification, Read path) | same RTL | `test=spanning`, `make runs`; `+test=spanning +span_small +span_hold_releases`, with `+span_data=` and `+seed=1` to `15`, and `+span_small` alone for the releases; `+span_shape=corner2x4 +span_column=3 +span_row=2` for the split windows; `test=latency` in `signoff run` checks its own draw of 3x2 windows with no release against the least of the table's 3x2 row (91.7 at 4, 91.0 at 16) and gives 99.20 and 100.00 (`make runs`) | measured; one 3x2 draw checked against the 3x2 row's least |
 | first beat on a closed tile | 12 cycles | 12 | same RTL | `test=latency` in `signoff run`, seventeenth | met, no cycle to spare |
 | size | about 50,000 cells (the limits plan 100,000; sign-off allows 150,000) | 63,801 cells after synthesis, 56,886 logic cells, WINDOWS = 4, the smallest setting; the estimate is corrected to about 64,000 (doc/spec.rst, Size) | same netlist | `signoff run` (size), seventeenth | over the plan |
 | SLVT share | 35% | 9.03% of all cells after the ECO stage | 9.15% | `make vt-share`, seventeenth | met |
