@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff
 # --record for a run whose figures are to be kept in runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: model bench runs ci-test ci-sources ci-signoff ci-early signoff signoff-checks
+.PHONY: model bench runs ci-test ci-sources ci-signoff ci-early ci-early-full ci-early-narrow signoff signoff-checks
 
 # PROTOCOL MODELS
 model:
@@ -24,14 +24,20 @@ bench runs:
 ci-signoff:
 	signoff run signoff/tile_cache.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
-ci-early: placed placed-narrow
+# One target for each outline, so that make runs the two side by side.
+ci-early: ci-early-full ci-early-narrow
+
+ci-early-full: placed
 	signoff run signoff/tile_cache.toml --early build/flow/tile_cache_placed.odb --out $(SIGNOFF_OUT)/early
+
+ci-early-narrow: placed-narrow
 	signoff run signoff/tile_cache_narrow.toml --early build/flow_narrow/tile_cache_narrow_placed.odb \
 		--out $(SIGNOFF_OUT)/early_narrow
 
 ci-sources: check-sources check-sources-fails check-shift-budgets check-shift-budgets-fails bridge-probe bridge-probe-fails
 
-ci-test: ci-sources ci-signoff ci-flow ci-early
+# The flow comes first, so that synthesis, at the head of the longest chain, starts at once.
+ci-test: ci-flow ci-early ci-signoff ci-sources
 
 # SIGN-OFF
 # Both outlines from a clean checkout to GDS and through the ECO stage, then the sign-off command on each and

@@ -40,11 +40,15 @@ check_inputs = $(flow_root)/flow/checks.tcl $(flow_root)/constraints/func.sdc $(
 $(full_build)/$(stage_results)/3_3_place_gp.odb: synth
 	cd $(full_build) && $(orfs) $(stage_results)/3_3_place_gp.odb
 
-$(full_build)/stage_checks.pass: $(full_build)/$(stage_results)/3_3_place_gp.odb $(check_inputs)
-	for mode in func shift; do \
-		cd $(full_build) && $(orfs) run RUN_SCRIPT=$(flow_root)/flow/checks.tcl CHECK_DB=3_3_place_gp.odb \
-			CHECK_MODE=$$mode RUN_LOG_NAME_STEM=3_9_checks_$$mode || exit 1; \
-	done
+# Each mode's stage check is a target of its own, so that make runs the two side by side.
+check_modes := func shift
+full_stage_checks := $(foreach mode,$(check_modes),$(full_build)/stage_checks_$(mode).pass)
+$(full_stage_checks): $(full_build)/stage_checks_%.pass: $(full_build)/$(stage_results)/3_3_place_gp.odb $(check_inputs)
+	cd $(full_build) && $(orfs) run RUN_SCRIPT=$(flow_root)/flow/checks.tcl CHECK_DB=3_3_place_gp.odb \
+		CHECK_MODE=$* RUN_LOG_NAME_STEM=3_9_checks_$*
+	touch $@
+
+$(full_build)/stage_checks.pass: $(full_stage_checks)
 	ln -sf $(stage_results)/3_3_place_gp.odb $(full_build)/tile_cache_placed.odb
 	touch $@
 
@@ -72,11 +76,14 @@ $(narrow_build)/$(stage_results)/3_3_place_gp.odb: synth
 	$(narrow_synth)
 	cd $(narrow_build) && $(narrow_orfs) $(stage_results)/3_3_place_gp.odb
 
-$(narrow_build)/stage_checks.pass: $(narrow_build)/$(stage_results)/3_3_place_gp.odb $(check_inputs)
-	for mode in func shift; do \
-		cd $(narrow_build) && $(narrow_orfs) run RUN_SCRIPT=$(flow_root)/flow/checks.tcl CHECK_DB=3_3_place_gp.odb \
-			CHECK_MODE=$$mode RUN_LOG_NAME_STEM=3_9_checks_$$mode || exit 1; \
-	done
+narrow_stage_checks := $(foreach mode,$(check_modes),$(narrow_build)/stage_checks_$(mode).pass)
+$(narrow_stage_checks): $(narrow_build)/stage_checks_%.pass: $(narrow_build)/$(stage_results)/3_3_place_gp.odb \
+		$(check_inputs)
+	cd $(narrow_build) && $(narrow_orfs) run RUN_SCRIPT=$(flow_root)/flow/checks.tcl CHECK_DB=3_3_place_gp.odb \
+		CHECK_MODE=$* RUN_LOG_NAME_STEM=3_9_checks_$*
+	touch $@
+
+$(narrow_build)/stage_checks.pass: $(narrow_stage_checks)
 	ln -sf $(stage_results)/3_3_place_gp.odb $(narrow_build)/tile_cache_narrow_placed.odb
 	touch $@
 
@@ -146,23 +153,37 @@ eco-touchup-narrow:
 stage_cases := $(flow_root)/tests/cases/stage_checks
 stage_check = cd $(full_build) && $(orfs) run RUN_SCRIPT=$(flow_root)/flow/checks.tcl CHECK_MODE=func
 
-check-flow-fails: placed
+# Each bad case is a target of its own, so that make runs them side by side. A case gives its database, the
+# SDC that replaces the mode's (none: the mode's own) and the text that its failure must print.
+flow_case_db_unmatched := 3_3_place_gp.odb
+flow_case_sdc_unmatched := $(stage_cases)/unmatched.sdc
+flow_case_text_unmatched := FAIL sdc
+flow_case_db_unconstrained := 3_3_place_gp.odb
+flow_case_sdc_unconstrained := $(full_build)/bad/unconstrained.sdc
+flow_case_text_unconstrained := FAIL check_setup
+flow_case_db_macro_moved := $(full_build)/bad/macro_moved.odb
+flow_case_text_macro_moved := FAIL check_placement
+flow_case_db_supply_open := $(full_build)/bad/supply_open.odb
+flow_case_text_supply_open := is unconnected
+flow_cases := unmatched unconstrained macro_moved supply_open
+flow_case_targets := $(addprefix check-flow-fails-,$(flow_cases))
+.PHONY: flow-bad-inputs $(flow_case_targets)
+
+flow-bad-inputs: placed
 	mkdir -p $(full_build)/bad
 	PLACED_DB=$(full_build)/tile_cache_placed.odb BAD_DIR=$(full_build)/bad \
 		$(openroad_batch) $(stage_cases)/make_cases.tcl
 	sed '/request_outputs/d' $(flow_root)/constraints/func.sdc > $(full_build)/bad/unconstrained.sdc
-	for case in "unmatched|3_3_place_gp.odb|$(stage_cases)/unmatched.sdc|FAIL sdc" \
-		"unconstrained|3_3_place_gp.odb|$(full_build)/bad/unconstrained.sdc|FAIL check_setup" \
-		"macro_moved|$(full_build)/bad/macro_moved.odb||FAIL check_placement" \
-		"supply_open|$(full_build)/bad/supply_open.odb||is unconnected"; do \
-		name=$$(echo "$$case" | cut -d'|' -f1); db=$$(echo "$$case" | cut -d'|' -f2); \
-		sdc=$$(echo "$$case" | cut -d'|' -f3); text=$$(echo "$$case" | cut -d'|' -f4); \
-		if ($(stage_check) CHECK_DB=$$db $${sdc:+CHECK_SDC=$$sdc} RUN_LOG_NAME_STEM=bad_$$name) \
-			> $(full_build)/bad/$$name.log 2>&1; then \
-			echo "the stage checks passed the bad case $$name"; exit 1; \
-		fi; \
-		grep -m1 -F "$$text" $(full_build)/bad/$$name.log || { echo "$$name failed for another reason"; exit 1; }; \
-	done
+
+$(flow_case_targets): check-flow-fails-%: flow-bad-inputs
+	if ($(stage_check) CHECK_DB=$(flow_case_db_$*) \
+		$(if $(flow_case_sdc_$*),CHECK_SDC=$(flow_case_sdc_$*)) RUN_LOG_NAME_STEM=bad_$*) \
+		> $(full_build)/bad/$*.log 2>&1; then \
+		echo "the stage checks passed the bad case $*"; exit 1; \
+	fi
+	grep -m1 -F '$(flow_case_text_$*)' $(full_build)/bad/$*.log || { echo "$* failed for another reason"; exit 1; }
+
+check-flow-fails: $(flow_case_targets)
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan_check = FULL_DB=$(full_build)/tile_cache_placed.odb NARROW_DB=$(narrow_build)/tile_cache_narrow_placed.odb \
