@@ -138,7 +138,7 @@ flow scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
 
 | command | does |
 |---|---|
-| `make ci-test` | the test command, which CI runs as `make -j3 ci-test FLOW_THREADS=5` (18.4 minutes from a clean clone with an empty HOME at commit 796e43f with nothing beside it, 17.4 minutes in CI at commit 1830f6b): the source list and shift budget checks and the bridge held-field probe (`make ci-sources`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement of both outlines with its stage checks and the floorplan check (each also shown to fail on bad inputs), and `signoff run --early` on both placed databases |
+| `make ci-test` | the test command, which CI runs as `make -j8 ci-test FLOW_THREADS=5` (26.2 minutes from a clean clone with an empty HOME at commit 144eadc with nothing beside it, of which global placement of the two outlines side by side takes about 9 and synthesis 4): the source list and shift budget checks and the bridge held-field probe (`make ci-sources`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement of both outlines with its stage checks and the floorplan check (each also shown to fail on bad inputs), and `signoff run --early` on both placed databases |
 | `make runs` | the twelve bench runs and the multi-tile rate run (`test=spanning`), quickly |
 | `make model` | the Murphi models (outside CI) |
 | `make placed placed-narrow` | synthesis and placement of both outlines |
